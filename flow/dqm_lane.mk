@@ -25,7 +25,7 @@ LANE_RTL      := rtl/common/dqm_pkg.sv \
                  $(filter-out %/dqm_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                  $(sort $(wildcard rtl/lane/*.sv))
 LANE_SDC      := constraints/dqm_lane_func.sdc
-LANE_FLOORPLAN_HOOKS := $(addprefix flow/dqm_lane/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl wire_rc.tcl)
+LANE_FLOORPLAN_HOOKS := $(addprefix flow/dqm_lane/,floorplan.tcl scan_swap.tcl pdn.tcl pins.tcl pins.txt wire_rc.tcl)
 LANE_SIGNOFF  := build/signoff/lane
 
 .PHONY: lane_synth lane_floorplan lane_gpl lane_scan lane_place lane_cts lane_grt lane_route \
@@ -151,12 +151,13 @@ LANE_VIEW_LIBS_slow   = SLOW_LIB_FILES
 LANE_VIEW_LIBS_fast   = FAST_LIB_FILES
 LANE_VIEW_LIBS_typ    = TC_NLDM_LIB_FILES
 
-$(LANE_VIEWS)/dqm_lane_%.lib: $(LANE_STAMPS)/abstract.sum flow/dqm_lane/abstract.tcl
-	@mkdir -p $(@D)
-	LANE_DB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb LANE_SDC=$(LANE_SDC) LANE_CORNER=$* \
-	LANE_LIBS="$$($(LANE_ORFS) print-$(LANE_VIEW_LIBS_$*) | sed 's/^[^:]*: //')" \
-	LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/dqm_lane/abstract.tcl \
+$(LANE_VIEWS)/dqm_lane_%.lib: $(LANE_STAMPS)/abstract.sum flow/views/timing_view.tcl
+	@mkdir -p $(@D)/work
+	VIEW_DB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb VIEW_SPEF=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).spef \
+	VIEW_WIRE_RC=flow/dqm_lane/wire_rc.tcl VIEW_SDC=$(LANE_SDC) VIEW_CELL=dqm_lane VIEW_CORNER=$* \
+	VIEW_FORWARDED=tx_fclk VIEW_LIB=$@ VIEW_WORK=$(@D)/work $(if $(filter slow,$*),VIEW_LEF=$(@D)/dqm_lane.lef) \
+	VIEW_LIBS="$$($(LANE_ORFS) print-$(LANE_VIEW_LIBS_$*) | sed 's/^[^:]*: //')" \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views/timing_view.tcl \
 	  > $(LANE_VIEWS)/abstract_$*.log 2>&1
 
 $(LANE_VIEWS)/dqm_lane.lef: $(LANE_VIEWS)/dqm_lane_slow.lib

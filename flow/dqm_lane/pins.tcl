@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl : lane pin order on the north and south edges
+# pins.tcl : lane pins placed from the pin order table
 # ============================================================================
 
 # ORFS sources this file inside a procedure, so the procedures below take
@@ -8,9 +8,9 @@
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
-# Pin slots are every second track of each layer, so that two pins on one
-# layer never sit on neighbouring tracks. M5 slots keep clear of the straps.
-proc edge_slots {layers from to keepouts} {
+# Pin slots are every step-th track of each layer. M5 slots keep clear of
+# the straps.
+proc edge_slots {layers from to keepouts {step 2}} {
   set block [ord::get_db_block]
   set tech  [ord::get_db_tech]
   set dbu   [$block getDbUnitsPerMicron]
@@ -20,7 +20,7 @@ proc edge_slots {layers from to keepouts} {
     set index 0
     foreach track [$grid getGridX] {
       set x [expr {double($track) / $dbu}]
-      if {[incr index] % 2 || $x < $from || $x > $to} continue
+      if {[incr index] % $step || $x < $from || $x > $to} continue
       set clear 1
       if {$layer_name eq "M5"} {
         foreach keepout $keepouts {
@@ -82,7 +82,6 @@ proc port_bits {names} {
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set die_width  [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set pin_layers {M3 M5}
 
 # ----------------------------------------------------------------------------
 # Keep-outs from the supply straps
@@ -107,38 +106,67 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Pin order table
+# ----------------------------------------------------------------------------
+# Each segment collects its rows in order. Its layers and track step must be
+# the same on every row.
+set table_file [file join [file dirname [info script]] pins.txt]
+set handle [open $table_file r]
+set segments [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {[llength $line] != 5} {
+    error "pins.tcl: $table_file: row not understood: $line"
+  }
+  lassign $line edge segment layers tracks port
+  set key "$edge $segment"
+  set layers [split $layers ,]
+  if {![dict exists $segments $key]} {
+    dict set segments $key [dict create layers $layers tracks $tracks names {}]
+  } elseif {[dict get $segments $key layers] ne $layers || [dict get $segments $key tracks] ne $tracks} {
+    error "pins.tcl: $table_file: $key changes layers or track step at $port"
+  }
+  dict with segments $key {
+    lappend names $port
+  }
+}
+close $handle
+
+foreach key {{north row} {north middle} {south receive} {south rx_fclk} {south credit} {south tx_fclk}} {
+  if {![dict exists $segments $key]} {
+    error "pins.tcl: no segment $key in $table_file"
+  }
+}
+
+# Places one segment's pins over its span.
+proc place_segment {segments key from to keepouts edge} {
+  dict with segments $key {
+    place_row [port_bits $names] [edge_slots $layers $from $to $keepouts $tracks] $edge
+  }
+}
+
+# ----------------------------------------------------------------------------
 # North edge
 # ----------------------------------------------------------------------------
 # The groups follow the top's merge chain from west to east. The clock,
 # reset and test controls take M5 slots at the middle of the edge, where the
 # top's balanced clock trunk and its reset distribution arrive, and where
 # the scan clock meets clk_port at the root mux.
-set north_groups {
-  hdr_valid hdr_ready hdr_beat hdr_class hdr_tag hdr_blocked
-  line_valid line_data
-  hdr_rsp_valid hdr_rsp_ready hdr_rsp_beat
-  unblock_valid unblock_tags
-  retire_valid retire_tag
-  grant_req grant_rsp grant_dat
-  cfg_err_clear
-  sts_err_short sts_err_orphan sts_err_kind sts_init
-  scan_in scan_out
-}
-set north_middle {scan_clk test_mode clk_port rst_sync_n scan_en}
-
 set edge_margin 1.0
 set middle      [expr {$die_width / 2.0}]
 set middle_gap  1.2
 
-set north_pins  [port_bits $north_groups]
+set north_pins  [port_bits [dict get $segments {north row} names]]
 set west_count  [expr {[llength $north_pins] / 2}]
 
-place_row [lrange $north_pins 0 [expr {$west_count - 1}]] \
-  [edge_slots $pin_layers $edge_margin [expr {$middle - $middle_gap}] $keepouts] north
-place_row $north_middle \
-  [edge_slots M5 [expr {$middle - $middle_gap + 0.2}] [expr {$middle + $middle_gap - 0.2}] $keepouts] north
-place_row [lrange $north_pins $west_count end] \
-  [edge_slots $pin_layers [expr {$middle + $middle_gap}] [expr {$die_width - $edge_margin}] $keepouts] north
+dict with segments {north row} {
+  place_row [lrange $north_pins 0 [expr {$west_count - 1}]] \
+    [edge_slots $layers $edge_margin [expr {$middle - $middle_gap}] $keepouts $tracks] north
+  place_row [lrange $north_pins $west_count end] \
+    [edge_slots $layers [expr {$middle + $middle_gap}] [expr {$die_width - $edge_margin}] $keepouts $tracks] north
+}
+place_segment $segments {north middle} [expr {$middle - $middle_gap + 0.2}] [expr {$middle + $middle_gap - 0.2}] \
+  $keepouts north
 
 # ----------------------------------------------------------------------------
 # South edge
@@ -148,28 +176,27 @@ place_row [lrange $north_pins $west_count end] \
 # from the capture or launch flops of its bus. The credit group is east of
 # the receive group. All south pins are on M5, so that the top's own ports
 # can stand straight below them on one layer.
-set receive_pins   [concat [port_bits rx_data] [port_bits rx_ctl]]
-set credit_pins    [port_bits tx_credit]
-
 set receive_middle [expr {0.40 * $die_width}]
 set receive_half   [expr {0.28 * $die_width}]
 set credit_middle  [expr {0.86 * $die_width}]
 set credit_half    [expr {0.09 * $die_width}]
 set clock_gap      0.6
 
-place_row [lrange $receive_pins 0 39] \
-  [edge_slots M5 [expr {$receive_middle - $receive_half}] [expr {$receive_middle - $clock_gap}] $keepouts] south
-place_row rx_fclk \
-  [edge_slots M5 [expr {$receive_middle - $clock_gap}] [expr {$receive_middle + $clock_gap}] $keepouts] south
-place_row [lrange $receive_pins 40 end] \
-  [edge_slots M5 [expr {$receive_middle + $clock_gap}] [expr {$receive_middle + $receive_half}] $keepouts] south
-
-place_row [lrange $credit_pins 0 7] \
-  [edge_slots M5 [expr {$credit_middle - $credit_half}] [expr {$credit_middle - $clock_gap}] $keepouts] south
-place_row tx_fclk \
-  [edge_slots M5 [expr {$credit_middle - $clock_gap}] [expr {$credit_middle + $clock_gap}] $keepouts] south
-place_row [lrange $credit_pins 8 end] \
-  [edge_slots M5 [expr {$credit_middle + $clock_gap}] [expr {$credit_middle + $credit_half}] $keepouts] south
+set south_count 0
+foreach {bus clock bus_middle bus_half} [list receive rx_fclk $receive_middle $receive_half \
+                                              credit  tx_fclk $credit_middle  $credit_half] {
+  set bus_pins [port_bits [dict get $segments "south $bus" names]]
+  set half     [expr {[llength $bus_pins] / 2}]
+  dict with segments "south $bus" {
+    place_row [lrange $bus_pins 0 [expr {$half - 1}]] \
+      [edge_slots $layers [expr {$bus_middle - $bus_half}] [expr {$bus_middle - $clock_gap}] $keepouts $tracks] south
+    place_row [lrange $bus_pins $half end] \
+      [edge_slots $layers [expr {$bus_middle + $clock_gap}] [expr {$bus_middle + $bus_half}] $keepouts $tracks] south
+  }
+  place_segment $segments "south $clock" [expr {$bus_middle - $clock_gap}] [expr {$bus_middle + $clock_gap}] \
+    $keepouts south
+  incr south_count [expr {[llength $bus_pins] + 1}]
+}
 
 # ----------------------------------------------------------------------------
 # Check
@@ -185,6 +212,5 @@ if {[llength $unplaced]} {
   error "pins.tcl: ports without a place: $unplaced"
 }
 
-set south_count [expr {[llength $receive_pins] + [llength $credit_pins] + 2}]
-puts "Lane pins: [llength $north_pins] north in order, [llength $north_middle] at the north\
-  middle, $south_count south"
+puts "Lane pins: [llength $north_pins] north in order,\
+  [llength [port_bits [dict get $segments {north middle} names]]] at the north middle, $south_count south"
