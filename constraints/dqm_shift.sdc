@@ -58,8 +58,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ============================================================================
 # Ports
 # ============================================================================
-# Shift runs at a ninth of the functional rate, so every port gives the
-# outside 4 ns of the 10 ns cycle and the block keeps the rest.
+# The tester drives every input between 0 and 4 ns after the scan_clk edge
+# and strobes every output 6 ns after it. An output therefore has to be valid
+# 4 ns before the next edge and may change from 4 ns before the edge that
+# launched it, which is the -min of 4 ns.
 source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival scan_clk]
 
@@ -75,7 +77,7 @@ set shift_outputs [get_ports {
   prdata[*] pready pslverr scan_out[*]
 }]
 set_output_delay {*}$shift_clock -max 4000 $shift_outputs
-set_output_delay {*}$shift_clock -min 0    $shift_outputs
+set_output_delay {*}$shift_clock -min 4000 $shift_outputs
 
 # ============================================================================
 # Scan flops

@@ -15,11 +15,12 @@ specification. These notes give what chip integration needs to place, time,
 power and test the block.
 
 The design is not signed off. Every figure below names the run that made
-it, and the items that are still open are listed in section 10. The top's
-figures come from the routed top of run top sign-off 1, which was placed and
-routed on the views of an earlier lane build. The top is being rebuilt on
-the lane's final views, so its clock, timing and IR figures here are open
-and will change.
+it, and the items that are still open are listed in section 10. The lane's
+figures come from its sign-off run dqm_lane.signoff_4 (SIGNOFF PASS) unless
+another run is named. The top's figures come from the routed top of its
+first sign-off run, dqm.signoff_1, which was placed and routed on the views
+of an earlier lane build. The top is being rebuilt on the lane's final
+views, so its clock, timing and IR figures here are open and will change.
 
 2. Instantiation
 ================
@@ -47,53 +48,116 @@ The lane partition is not instantiated by integration. Its own views are
 handed off as well, because the top's views rest on them. Its outline is
 49.68 x 99.36 um, it routes on M1 to M5 and has its supply straps on M5.
 
-2.2 Pin order
--------------
+2.2 Top pin order
+-----------------
 
 The top's pins are placed by ``flow/dqm/pins.tcl`` from the table
-``flow/dqm/pins.txt``. On each edge they are spread evenly over every n-th
-track of their layer within their segment, in the order given in the
-following table (north edge from west to east, west edge from north to
-south). A bus is placed lowest bit first unless a range is given.
+``flow/dqm/pins.txt``. Within a segment the pins are spread evenly over
+every n-th track of the segment's layer, in the order of the table. A bus
+is placed lowest bit first unless a range is given, and every pin is
+0.2 um long. The top has 534 pins on the north edge, 103 on the west edge
+and 784 on the south edge.
 
-=====  ========  =====  ======  ==============================================
-Edge   Segment   Layer  Tracks  Ports in order
-=====  ========  =====  ======  ==============================================
-North  West      M5     2       ``lnk_crd_req``, ``lnk_crd_rsp``,
-                                ``lnk_crd_dat``, ``lnk_init``, ``flit_ready``,
-                                ``flit_data[0]`` to ``flit_data[255]``
-North  Middle    M5     1       ``clk_port``
-North  East      M5     2       ``flit_data[256]`` to ``flit_data[511]``,
-                                ``flit_fmt``, ``flit_valid``
-West   Strip     M4     4       ``pclk``, ``presetn``, ``psel``, ``penable``,
-                                ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
-                                ``pready``, ``pslverr``, ``port_rst_n``,
-                                ``test_mode``, ``scan_en``, ``scan_clk``,
-                                ``scan_in``, ``scan_out``
-South  Lanes     M5     --      Each lane's ``rx_data``, ``rx_ctl``,
-                                ``rx_fclk``, ``tx_credit`` and ``tx_fclk``
-                                bits, straight below the lane pin they feed
-=====  ========  =====  ======  ==============================================
+The north edge carries the link layer's ports over the register file row
+(x = 154.68 to 300.92 um), with ``clk_port`` at its middle, where the
+clock trunk starts. Its segments are given in the following table from
+west to east.
 
-The north segments span the register file row, with ``clk_port`` at
-x = 227.68 um and the flit pins 0.288 um apart from x = 154.72 um to
-x = 300.83 um. The west segment runs from the top of the lane row plus
-2 um to 2 um below the north edge, with pins 0.768 um apart. On the south
-edge the lanes stand about 57.7 um apart (8.06 um channels) from west to
-east, lane 0 first, so lane i's pins are those of the lane partition
-shifted by its instance.
-Within a lane, from west to east, come ``rx_data[0]`` to ``rx_data[63]``
-and ``rx_ctl[0]`` to ``rx_ctl[15]`` with ``rx_fclk`` between ``rx_data[39]``
-and ``rx_data[40]``, then ``tx_credit[0]`` to ``tx_credit[7]``, ``tx_fclk`` and
-``tx_credit[8]`` to ``tx_credit[15]``. In lane 0, ``rx_fclk[0]`` is at
-x = 21.08 um and ``tx_fclk[0]`` at x = 43.93 um.
+=======  =====  ======  ===================  ==============================================
+Segment  Layer  Tracks  Span, x in um        Ports in order
+=======  =====  ======  ===================  ==============================================
+West     M5     2       154.68 to 227.20     ``lnk_crd_req``, ``lnk_crd_rsp``,
+                                             ``lnk_crd_dat``, ``lnk_init``, ``flit_ready``,
+                                             ``flit_data[0]`` to ``flit_data[255]``
+Middle   M5     1       227.20 to 228.40     ``clk_port`` (x = 227.68)
+East     M5     2       228.40 to 300.92     ``flit_data[256]`` to ``flit_data[511]``,
+                                             ``flit_fmt``, ``flit_valid``
+=======  =====  ======  ===================  ==============================================
 
-The lane partition's pins are placed by ``flow/dqm_lane/pins.tcl``. Its
-south pins are all on M5 in the order above. Its north pins alternate
-between M3 and M5 on every second track, in the order of the interface
-specification, section 10, half of them west and half east of a middle
-group of ``scan_clk``, ``test_mode``, ``clk_port``, ``rst_sync_n`` and
-``scan_en`` on M5.
+The west edge carries the APB group at the west end of the top strip, with
+the resets and test ports below it, as given in the following table from
+north to south. The segment runs from 2 um below the north edge
+(y = 182.76 um) to 2 um above the lane row (y = 105.68 um).
+
+=======  =====  ======  ==============================================================
+Segment  Layer  Tracks  Ports in order
+=======  =====  ======  ==============================================================
+Strip    M4     4       ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+                        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
+                        ``port_rst_n``, ``test_mode``, ``scan_en``, ``scan_clk``,
+                        ``scan_in``, ``scan_out``
+=======  =====  ======  ==============================================================
+
+On the south edge every port stands straight below the lane partition pin
+that it feeds, on the same M5 track, so the order of each lane's bits is
+that of the lane's south edge (section 2.3). The lane instances stand from
+west to east, lane 0 first, at the x origins given in the following table.
+A lane pin at x in the lane's own coordinates stands at x plus the lane's
+origin.
+
+=====  ===========  =====================  =====================
+Lane   Origin, um   ``rx_fclk[i]``, x um   ``tx_fclk[i]``, x um
+=====  ===========  =====================  =====================
+0      1.152        21.084                 43.932
+1      58.752       78.684                 101.532
+2      116.496      136.428                159.276
+3      174.096      194.028                216.876
+4      231.840      251.772                274.620
+5      289.584      309.516                332.364
+6      347.184      367.116                389.964
+7      404.928      424.860                447.708
+=====  ===========  =====================  =====================
+
+The channels between the lanes are 7.92 or 8.06 um wide, and the lane row
+stands 4.32 um above the south edge, where the top's port buffers sit.
+
+2.3 Lane pin order
+------------------
+
+The lane partition's pins are placed by ``flow/dqm_lane/pins.tcl`` from
+the table ``flow/dqm_lane/pins.txt``. The lane has 752 pins on its north
+edge and 98 on its south edge, and none on the sides.
+
+The north edge faces the top's merge chain. Its row segment takes every
+second track of M3 and of M5, merged in order of x, and is split in half
+around a middle segment of clock, reset and test pins, which take every
+second M5 track at the middle of the edge (x = 23.84 to 25.84 um). The
+order from west to east is given in the following table. The first 373
+pins of the row, up to ``line_data[281]``, stand west of the middle
+segment and the other 374 east of it.
+
+=======  ========  ======  ===================================================================
+Segment  Layers    Tracks  Ports in order
+=======  ========  ======  ===================================================================
+Row      M3, M5    2       ``hdr_valid``, ``hdr_ready``, ``hdr_beat``, ``hdr_class``,
+(west)                     ``hdr_tag``, ``hdr_blocked``, ``line_valid``, ``line_data[0]`` to
+                           ``line_data[281]``
+Middle   M5        2       ``scan_clk``, ``test_mode``, ``clk_port``, ``rst_sync_n``,
+                           ``scan_en``
+Row      M3, M5    2       ``line_data[282]`` to ``line_data[511]``, ``hdr_rsp_valid``,
+(east)                     ``hdr_rsp_ready``, ``hdr_rsp_beat``, ``unblock_valid``,
+                           ``unblock_tags``, ``retire_valid``, ``retire_tag``,
+                           ``grant_req``, ``grant_rsp``, ``grant_dat``, ``cfg_err_clear``,
+                           ``sts_err_short``, ``sts_err_orphan``, ``sts_err_kind``,
+                           ``sts_init``, ``scan_in``, ``scan_out``
+=======  ========  ======  ===================================================================
+
+The south edge carries the tile's ports, all on every second M5 track, as
+given in the following table from west to east. Each forwarded clock stands
+in the middle of its bus, so that it is equally far from the capture or
+launch flops of the bus.
+
+=========  ======  ===================  ===========================================================
+Segment    Layer   Span, x in um        Ports in order
+=========  ======  ===================  ===========================================================
+Receive    M5      5.96 to 19.27        ``rx_data[0]`` to ``rx_data[39]``
+rx_fclk    M5      19.93                ``rx_fclk``
+Receive    M5      20.47 to 33.78       ``rx_data[40]`` to ``rx_data[63]``, ``rx_ctl[0]`` to
+                                        ``rx_ctl[15]``
+Credit     M5      38.25 to 42.12       ``tx_credit[0]`` to ``tx_credit[7]``
+tx_fclk    M5      42.78                ``tx_fclk``
+Credit     M5      43.32 to 47.20       ``tx_credit[8]`` to ``tx_credit[15]``
+=========  ======  ===================  ===========================================================
 
 3. Clocks
 =========
@@ -123,139 +187,202 @@ The setup uncertainty is 33 ps and the hold uncertainty 8 ps. On
 ----------------------
 
 The north budgets count from the mean clk_port arrival at the registers, so
-the link layer must match that arrival. The insertion measured at each
-level is given in the following table, from the project's clock script on
-the routed databases. The top's figures are those of the routed top of run
-top sign-off 1 on the flow's parasitics and are open, since the top is
-being rebuilt with a new clock distribution.
+the link layer must match that arrival. The mean arrival that sign-off
+measured at each level, from which that level's port budgets count, is
+given in the following table. The top's figure counts its own registers
+and is open, since the top is being rebuilt with a new clock distribution.
 
-==============================  ========  ========  ===================================
+=======================================  ========  ========  ========  ===================
+Mean clk_port arrival at the registers   SS        TT        FF        Run
+=======================================  ========  ========  ========  ===================
+Lane, from its own clk_port pin          183.1 ps  138.6 ps  115.4 ps  dqm_lane.signoff_4
+Top, from the top's clk_port pin         463.1 ps  365.0 ps  315.6 ps  dqm.signoff_1, open
+=======================================  ========  ========  ========  ===================
+
+The insertion and skew measured at each level are given in the following
+table, from the project's clock script on the routed databases. The lane's
+figures are taken on sign-off's parasitics, and those of dqm.signoff_1 on
+the flow's. The rebuilt top has only been measured at global route.
+
+==============================  ========  ========  ====================================
 Figure                          SS        FF        Run
-==============================  ========  ========  ===================================
-Lane clk_port insertion, alone  209.9 ps  135.7 ps  lane route 2, sign-off's parasitics
-Lane clk_port skew, alone       23.5 ps   --        lane route 2
-Lane rx_fclk insertion, alone   135.9 ps  89.1 ps   lane route 2
-clk_port insertion, top pin     657.7 ps  492.4 ps  top sign-off 1, open
+==============================  ========  ========  ====================================
+Lane clk_port insertion, alone  207.8 ps  133.9 ps  dqm_lane.signoff_4
+Lane clk_port skew, alone       23.7 ps   20.2 ps   dqm_lane.signoff_4
+Lane rx_fclk insertion, alone   135.9 ps  88.8 ps   dqm_lane.signoff_4
+clk_port insertion, top pin     657.7 ps  492.4 ps  dqm.signoff_1, open
 to the latest sink
-clk_port skew over lanes and    194.0 ps  183.0 ps  top sign-off 1, open
+clk_port skew over lanes and    194.0 ps  183.0 ps  dqm.signoff_1, open
 top, 31,596 sinks
-rx_fclk insertion from the top  190.9 to  123.0 to  top sign-off 1, earlier lane build,
+clk_port insertion and skew,    464.8 ps  309.3 ps  run record "top clock distribution",
+rebuilt top, global route       74.0 ps   66.3 ps   run 1, estimates
+rx_fclk insertion from the top  190.9 to  123.0 to  dqm.signoff_1, earlier lane build,
 pins, eight lanes               199.1 ps  127.4 ps  open
-clk_port pin to the tx_fclk     575.3 to  363.6 to  views of top sign-off 1 (section 9),
+clk_port pin to the tx_fclk     575.3 to  363.6 to  views of dqm.signoff_1 (section 9),
 pins, falling edge, 1.44 fF     616.5 ps  403.4 ps  open
-==============================  ========  ========  ===================================
+==============================  ========  ========  ====================================
 
 The limits are 600 ps of clk_port insertion and 100 ps of skew across the
 lanes and the top, and 150 ps of rx_fclk insertion in each lane. The
 tx_fclk delay is read from the top's timing view, whose arc from
 ``clk_port`` to each ``tx_fclk`` pin is the mean of the early and late
-arrivals. The
-target of the rebuilt top is 500 ps and 80 ps at SS and FF.
+arrivals. The target of the rebuilt top is 500 ps and 80 ps at SS and FF.
 
 4. Port budgets
 ===============
 
 The port budgets of the top in each mode are given in the following table.
-Input and output delays count from the clock edge at the block's pin,
-except where the table names the mean clk_port or pclk arrival at the
-registers. Every output drives a 4 fF load in the constraints.
+In func the receive and credit budgets count from the forwarded clock's
+edge at the block's pin, and every other budget from the mean clk_port or
+pclk arrival at the registers (section 3.2). In shift every budget counts
+from the mean scan_clk arrival at the registers, which was 512.1 ps at SS,
+408.4 ps at TT and 351.4 ps at FF in dqm.signoff_1. Every input is driven
+by a BUFx4 and every output drives 4 fF in the constraints.
 
 =========  ====================================  ================================  ==========================
-Interface  Ports                                 func                              shift
+Interface  Ports                                 func                              shift, on scan_clk
 =========  ====================================  ================================  ==========================
-Receive    ``rx_data``, ``rx_ctl``               Valid from 250 ps before to       scan_clk, 4 ns in,
-                                                 250 ps after the rx_fclk i        0 ns hold
+Receive    ``rx_data``, ``rx_ctl``               Valid from 250 ps before to       Input delay 4 ns max,
+                                                 250 ps after the rx_fclk i        0 ns min
                                                  rising edge (input delay
                                                  861 ps max, 250 ps min)
-Credit     ``tx_credit``                         Changes within 70 ps either       scan_clk, 4 ns out,
-                                                 side of the tx_fclk i falling     0 ns hold
+Credit     ``tx_credit``                         Changes within 70 ps either       Output delay 4 ns max,
+                                                 side of the tx_fclk i falling     4 ns min
                                                  edge, setup and hold on that
                                                  same edge
 Credit     ``tx_fclk``                           clk_port inverted through the     scan_clk inverted
 clock                                            lane                              through the lane
-North      ``flit_data``, ``flit_fmt``,          440 ps out, 0 ps hold, from the   scan_clk, 4 ns out
-out        ``flit_valid``, ``lnk_init``          mean clk_port arrival
-North in   ``flit_ready``, ``lnk_crd_req``,      500 ps in, 0 ps hold, from the    scan_clk, 4 ns in
-           ``lnk_crd_rsp``, ``lnk_crd_dat``      mean clk_port arrival
-APB in     ``psel``, ``penable``, ``pwrite``,    5 ns in, 0 ns hold, from the      scan_clk, 4 ns in
-           ``paddr``, ``pwdata``                 mean pclk arrival
-APB out    ``prdata``, ``pready``, ``pslverr``   5 ns out, 0 ns hold, from the     scan_clk, 4 ns out
-                                                 mean pclk arrival
-Scan       ``scan_in``, ``scan_en``              100 ps in on clk_port (held by    ``scan_in`` 4 ns in,
+North      ``flit_data``, ``flit_fmt``,          Output delay 440 ps max, 0 ps     Output delay 4 ns max,
+out        ``flit_valid``, ``lnk_init``          min, from the mean clk_port       4 ns min
+                                                 arrival
+North in   ``flit_ready``, ``lnk_crd_req``,      Input delay 500 ps max, 0 ps      Input delay 4 ns max,
+           ``lnk_crd_rsp``, ``lnk_crd_dat``      min, from the mean clk_port       0 ns min
+                                                 arrival
+APB in     ``psel``, ``penable``, ``pwrite``,    Input delay 5 ns max, 0 ns min,   Input delay 4 ns max,
+           ``paddr``, ``pwdata``                 from the mean pclk arrival        0 ns min
+APB out    ``prdata``, ``pready``, ``pslverr``   Output delay 5 ns max, 0 ns       Output delay 4 ns max,
+                                                 min, from the mean pclk arrival   4 ns min
+Scan       ``scan_in``, ``scan_en``              Input delay 100 ps max, 0 ps      ``scan_in`` input delay
+                                                 min, on clk_port (held by         4 ns max, 0 ns min,
                                                  ``scan_en`` low)                  ``scan_en`` held at 1
-Scan       ``scan_out``                          100 ps out on clk_port            4 ns out
+Scan       ``scan_out``                          Output delay 100 ps max, 0 ps     Output delay 4 ns max,
+                                                 min, on clk_port                  4 ns min
 Test       ``test_mode``                         Held at 0                         Held at 1
 Resets     ``port_rst_n``, ``presetn``           Asynchronous, 1,111 ps to the     Held at 1
                                                  synchronizer
 =========  ====================================  ================================  ==========================
 
-The lane partition keeps the same receive and credit budgets at its own
-pins. Toward the top its outputs leave 700 ps of the cycle to the top and
-its inputs arrive 400 ps after the mean clk_port arrival, and in shift every
-port has 4 ns outside the lane.
+The shift budgets follow from the tester's timing, which section 7.2
+gives. The lane partition keeps the same receive and credit budgets at its
+own pins. Toward the top its outputs leave 700 ps of the cycle to the top
+and its inputs arrive 400 ps after the mean clk_port arrival. In shift every
+lane port has 4 ns outside the lane, with a minimum delay of 0 at its
+inputs and its outputs, which is stricter than the top's output budget.
 
 5. Timing exceptions
 ====================
 
-Every exception in the constraints is given in the following table, with
-its reason. A bound of one period ignores clock latency and acts on the
-data path alone.
+Every timing exception of the constraints (``constraints/*.sdc``) and
+every crossing entry of the sign-off configurations (``signoff/*.toml``)
+is given in the following table, with its reason. A bound of one period is
+a ``set_max_delay -ignore_clock_latency`` of 1,111 ps with a
+``set_false_path -hold`` on the same paths, so it acts on the data path
+alone. A crossing entry without a mode applies in both modes, and in shift
+it has nothing to judge, since every flop is then on scan_clk.
 
-=====  =====  =========================================  ===================================  ==========================================
-Mode   Level  From and to                                Exception                            Reason
-=====  =====  =========================================  ===================================  ==========================================
-func   top    ``port_rst_n`` to its synchronizer         1,111 ps max, no removal check       Asserted asynchronously, released through
-                                                                                              the synchronizer's two stages
-func   top    ``presetn`` to its synchronizer            1,111 ps max, no removal check       Same, for pclk
-func   top    Top reset flop ``rst_n`` to each lane's    1,111 ps max, no hold check          Asserted asynchronously at the receive
-              receive reset synchronizer                                                      reset synchronizer, release taken through
-                                                                                              two rx_fclk stages
-func   top    APB request to its clk_port                1,111 ps max, no hold check          The synchronizer samples at any phase
-              synchronizer
-func   top    clk_port acknowledge to its pclk           1,111 ps max, no hold check          Same
-              synchronizer
-func   top    clk_port reset state to its pclk           1,111 ps max, no hold check          Same
-              synchronizer
-func   top    Held register index and direction to the   1,111 ps max, no hold check          Held from the rise of the request until the
-              clk_port registers                                                              next, read only while the synchronized
-                                                                                              request is high, at least two edges after
-                                                                                              they settled
-func   top    clk_port read data to the APB read         1,111 ps max, no hold check          Held from the access until the next, taken
-              register                                                                        only once the acknowledge has passed its
-                                                                                              two-flop synchronizer
-func   top    Lane ``tx_credit`` to the ports            Setup and hold on the same edge      Launched by the clk_port edge that makes
-                                                         (multicycle 0 and -1)                the tx_fclk falling edge
-func   lane   Gray write pointers to their clk_port      1,111 ps max, no hold check          A Gray pointer changes one bit at a time,
-              synchronizers                                                                   and the synchronizer samples at any phase
-func   lane   FIFO words to the read registers           1,111 ps max, no hold check          A word is read at least two clk_port edges
-                                                                                              after its pointer reaches the
-                                                                                              synchronizer and is held long after its
-                                                                                              write
-func   lane   Receive reset release to its clk_port      1,111 ps max, no hold check          The release only delays the end of the
-              synchronizer                                                                    initialize code
-func   lane   ``rst_sync_n`` to the receive reset        1,111 ps max, no removal check       Cleared asynchronously, release
-              synchronizer                                                                    resynchronized to rx_fclk
-func   lane   Every register to the scan inputs of       No hold check                        ``scan_en`` is low, so no flop samples its
-              the flops                                                                       scan input
-shift  top    Any path to the D pin of a scan flop       False path                           ``scan_en`` high deselects D inside the
-                                                                                              cell, but the library times D whatever SE
-                                                                                              holds. SI, the lockup latches, the macros
-                                                                                              and the ports keep every check.
-=====  =====  =========================================  ===================================  ==========================================
+=====  =====  ======================================  ===========================  ================  ==========================================
+Mode   Level  From and to                             Constraint                   Sign-off entry    Reason
+=====  =====  ======================================  ===========================  ================  ==========================================
+func   top    ``port_rst_n`` to                       One period, no removal       reset, 2 stages   Asserted asynchronously at the clk_port
+              ``u_port_reset_sync.stage_q``           check                                          reset synchronizer and released through
+                                                                                                     its two stages
+func   top    ``presetn`` to                          One period, no removal       reset, 2 stages   Same, at the pclk reset synchronizer
+              ``u_apb_regs.u_preset_sync.stage_q``    check
+func   top    Top reset flop ``rst_n`` to             One period to the rx_fclk    other             Asserted asynchronously at each lane's
+              ``u_lane*.rst_sync_n``                  clocks, no removal check                       receive reset synchronizer, which
+                                                                                                     releases it through two rx_fclk stages
+both   top    ``u_apb_regs.request`` to               One period, no hold check    synchroniser,     APB request, held until the access ends,
+              ``u_apb_regs.u_request_sync``           (func)                       2 stages          taken into clk_port by a two-flop
+                                                                                                     synchronizer that samples at any phase
+both   top    ``u_apb_regs.port_ack`` to              One period, no hold check    synchroniser,     clk_port acknowledge, held until the
+              ``u_apb_regs.u_ack_sync``               (func)                       2 stages          synchronized request falls, taken into
+                                                                                                     pclk by a two-flop synchronizer
+both   top    Top reset flop ``rst_n`` to             One period, no hold check    synchroniser,     clk_port reset state, taken into pclk for
+              ``u_apb_regs.u_port_reset_sync``        (func)                       2 stages          ``STATUS`` and for the error response of
+                                                                                                     the clk_port registers
+both   top    ``u_apb_regs.hold_index`` and           One period, no hold check    qualified         Held from the rise of the request until
+              ``hold_write`` to ``port_rdata``        (func)                                         the next, read only while the
+              and ``lane_err_clear``                                                                 synchronized request is high, at least
+                                                                                                     two clk_port edges after they settled
+both   top    ``u_apb_regs.port_rdata`` to            One period, no hold check    qualified         Held from the access until the next,
+              ``u_apb_regs.prdata``                   (func)                                         taken only once the acknowledge has
+                                                                                                     passed its two-flop synchronizer
+func   top    Lane ``tx_credit`` to the               Multicycle 0 for setup and   --                Launched by the clk_port edge that makes
+              ``tx_credit`` ports                     -1 for hold                                    the tx_fclk falling edge, so setup and
+                                                                                                     hold are both checked on that edge
+func   top    ``scan_in`` to ``u_lane*.scan_in``      None                         other             ``scan_en`` holds every chain, so the
+                                                                                                     first flop of each lane's chain (on
+                                                                                                     rx_fclk) never samples ``scan_in``. The
+                                                                                                     scan ports have a nominal budget on
+                                                                                                     clk_port.
+both   top    ``u_lane*.hdr_class[0]``                None, the lane's view has    static            ``hdr_class`` takes only the codes 0 and
+                                                      no arc to the pin                              2, so bit 0 is tied low in each lane
+shift  top    Every path to the D pin of an           False path                   --                ``scan_en`` high deselects D inside the
+              SDFH scan flop                                                                         cell, but the library times D whatever
+                                                                                                     SE holds. SI, the lockup latches, the
+                                                                                                     macros and the ports keep every check.
+both   lane   ``u_rx.u_req_fifo`` and                 One period, no hold check    synchroniser      Gray write pointers, which change one bit
+              ``u_rx.u_rsp_fifo`` ``write_gray``      (func)                                         at a time, taken into clk_port by
+              (or ``write_ptr``) to                                                                  two-flop synchronizers that sample at any
+              ``u_write_ptr_sync``                                                                   phase
+both   lane   FIFO words (``gen_entry*word_q``)       One period, no hold check    qualified         A word is read behind the clock gate of
+              to the read registers                   (func)                                         the read register, which the synchronized
+              (``read_data``)                                                                        pointer enables at least two clk_port
+                                                                                                     edges after its write. It is held long
+                                                                                                     after that.
+both   lane   ``u_rx_reset_sync.stage_q`` to          One period, no hold check    synchroniser      The release of the receive reset only
+              ``u_credit_tx.u_rx_release_sync``       (func)                                         ends the initialize code, through a
+                                                                                                     two-flop synchronizer
+func   lane   ``rst_sync_n`` to                       One period, no removal       reset             Clears the rx_fclk flops asynchronously,
+              ``u_rx_reset_sync.stage_q``             check                                          and the release is taken through two
+                                                                                                     rx_fclk stages
+func   lane   ``rst_sync_n`` to the clk_port          None                         other             A synchronous reset, launched from the
+              flops                                                                                  top's clk_port reset flop and timed with
+                                                                                                     the north input budget of 400 ps
+func   lane   Every register to the SI pin of         No hold check                --                ``scan_en`` is low, so no flop samples
+              every scan flop                                                                        its scan input. Paths from ``scan_in``
+                                                                                                     keep their hold check.
+func   lane   ``tx_credit`` flops to the              Multicycle 0 for setup and   --                Same as at the top
+              ``tx_credit`` ports                     -1 for hold
+shift  lane   ``rst_sync_n``                          None, 4 ns budget            other             In test mode the receive reset
+                                                                                                     synchronizer is bypassed, so that the
+                                                                                                     tester drives the reset straight. It is
+                                                                                                     held inactive through shift.
+=====  =====  ======================================  ===========================  ================  ==========================================
 
-In the functional constraints of both levels ``test_mode`` and ``scan_en``
-are held at 0, and the credit bits that the credit word's format fixes
-(bits 1 to 3, 6 and 14 of each lane's word, the interface specification,
-section 5.1) are held at 0 at the lane pins. In shift ``test_mode`` and
-``scan_en`` are held at 1, ``clk_port``, ``rx_fclk`` and ``pclk`` at 0, and
-``port_rst_n`` and ``presetn`` at 1.
+The modes are also set by case analysis, as given in the following table.
+The flow leaves ``scan_en`` free in func (``TOP_SCAN_EN_FREE`` and
+``LANE_SCAN_EN_FREE``), so that the scan enable gets its buffer tree and
+the scan paths get hold repair, while sign-off holds it at 0.
+
+=====  =====  ===========================================================================
+Mode   Level  Held by case analysis
+=====  =====  ===========================================================================
+func   top    ``test_mode`` and ``scan_en`` at 0, and bits 1 to 3, 6 and 14 of each
+              lane's ``tx_credit`` at 0 at the lane pins, since the credit word's format
+              fixes them (the interface specification, section 5.1)
+func   lane   ``test_mode``, ``scan_en`` and ``scan_clk`` at 0
+shift  top    ``test_mode`` and ``scan_en`` at 1, ``clk_port``, ``rx_fclk`` and ``pclk`` at
+              0, ``port_rst_n`` and ``presetn`` at 1, and the same ``tx_credit`` bits at 0
+shift  lane   ``test_mode`` and ``scan_en`` at 1, ``clk_port`` and ``rx_fclk`` at 0
+=====  =====  ===========================================================================
 
 6. Resets
 =========
 
 The block has two resets, both active low and asserted asynchronously. The
 minimum lengths are given in the following table. They are derived in the
-specification, section 8.2.
+specification, section 7.2.
 
 ==============  ===============================  ===========================================
 Reset           Minimum low time                 Resets
@@ -265,10 +392,14 @@ Reset           Minimum low time                 Resets
 ``presetn``     4 pclk cycles, pclk running      The APB side of the register block
 ==============  ===============================  ===========================================
 
-The rx_fclk logic of a lane is reset even while its tile's clock is
-stopped. A reset of one domain alone leaves the other running, as the
-interface specification, section 3.2, states. After ``port_rst_n`` is
-released the block leaves reset as follows.
+Both resets use synchronous reset behind their synchronizers, so
+``clk_port`` and ``pclk`` must run for the whole minimum length, with
+``test_mode`` and ``scan_en`` at 0. The rx_fclk logic of a lane is reset
+even while its tile's clock is stopped. ``port_rst_n`` reaches the clk_port
+logic at the third or fourth clk_port rising edge after it falls. A reset
+of one domain alone leaves the other running, as the interface
+specification, section 12, states. After ``port_rst_n`` is released the
+block leaves reset as follows.
 
 #. The release passes the two synchronizer stages and the two distribution
    stages, so every level leaves reset in the same clk_port cycle.
@@ -286,6 +417,9 @@ released the block leaves reset as follows.
 7. Test
 =======
 
+7.1 Shift procedure
+-------------------
+
 The block is full scan with eight chains, shifted by ``scan_clk`` at
 100 MHz. During shift the inputs in the following table must be held.
 
@@ -301,15 +435,44 @@ Input                             Value      Reason
 ``pclk``                                     the shift constraints
 ================================  =========  ==========================================
 
+Only shift is constrained, so a capture cycle is not timed by the block's
+constraints.
+
+7.2 Tester timing
+-----------------
+
+In shift the tester drives every input between 0 and 4 ns after the
+scan_clk rising edge and strobes every output 6 ns after that edge. The
+shift constraints carry this as given in the following table. The strobe
+falls 4 ns before the next rising edge, so every output has an output delay
+of 4 ns for both setup and hold (``-max 4000`` and ``-min 4000``), and an
+output launched at the next edge always changes after the strobe. The
+delays count from the mean scan_clk arrival at the registers (section 4).
+
+=======  =======================================  ===========  ===========
+Ports    Tester                                   Delay, max   Delay, min
+=======  =======================================  ===========  ===========
+Inputs   Driven 0 to 4 ns after the rising edge   4 ns         0 ns
+Outputs  Strobed 6 ns after the rising edge       4 ns         4 ns
+=======  =======================================  ===========  ===========
+
+Read with these delays on the routed top of dqm.signoff_1 (run
+dqm.shift_check1), the output hold in shift passes by 3.742 ns at SS and
+3.795 ns at FF, and the output setup by 5.263 ns at SS.
+
+7.3 Chains
+----------
+
 Chain k runs from ``scan_in[k]`` through lane k's chain, a DLLx1 lockup
 latch clocked at the root of the top's tree, one eighth of the top's flops
 and a buffer to ``scan_out[k]``. A lane's chain holds 4,961 flops, its
 1,680 rx_fclk flops first, then its own lockup latch and its 3,281 clk_port
-flops. The 79 pclk flops lead chain 0 behind a second latch on the pclk
-root. The lengths of run top sign-off 1 are given in the following table,
-from the run record "top scan, clock tree and routing". The flops are
-inverting scan flops, so ``scan_out[k]`` gives ``scan_in[k]`` inverted or as
-sent after as many shifts as the chain is long.
+flops. The 79 pclk flops lead chain 0 and are left through a second latch
+on the pclk root, so that every chain ends on a clk_port flop. The lengths
+in dqm.signoff_1 are given in the following table, from the run record
+"top scan, clock tree and routing". The flops are inverting scan flops, so
+``scan_out[k]`` gives ``scan_in[k]`` inverted or as sent after as many
+shifts as the chain is long.
 
 =====  ==========  =========  ============  ======  ==================
 Chain  Lane flops  Top flops  Top latches   Length  scan_out
@@ -327,10 +490,9 @@ Chain  Lane flops  Top flops  Top latches   Length  scan_out
 The flops with asynchronous reset are left off the chains: 16 in each lane
 and the four of the top's two reset synchronizers. The scan shift
 simulation (``make check_scan_shift``) shifted every chain of the routed
-netlists of lane route 2 and top sign-off 1, and no bit differed in any
+netlists of lane route 2 and dqm.signoff_1, and no bit differed in any
 chain. The top's chains are being reordered by clock leaf, so their
-lengths will change. Only shift is constrained, so a
-capture cycle is not timed by the block's constraints.
+lengths will change.
 
 8. Power and IR drop
 ====================
@@ -344,9 +506,9 @@ lanes out.
 =====================  =====  ======  ========  ==========  =================================
 Level                  Mode   Corner  Total     Of which    Run
 =====================  =====  ======  ========  ==========  =================================
-Lane, each             func   TT      4.88 mW   clock       lane route 2 (lane.full2)
+Lane, each             func   TT      4.88 mW   clock       dqm_lane.signoff_4
                                                 1.42 mW
-Top, own cells and     func   TT      97.1 mW   register    top sign-off 1, open
+Top, own cells and     func   TT      97.1 mW   register    dqm.signoff_1, open
 register files                                  files
                                                 80.5 mW
 Block, sum             func   TT      136.1 mW  --          Top plus eight lanes
@@ -361,24 +523,34 @@ the drops add at the lanes' cells. The measured drops are given in the
 following table. The top's analysis counts 3 mW for each register file,
 an estimate.
 
-==============  ======  =====================================  ==============================
+==============  ======  =====================================  ==================================
 Level           Share   Worst drop                             Run
-==============  ======  =====================================  ==============================
-Lane partition  1.5%    0.39% (2.7 mV)                         lane route 2 (lane.full2)
-Top             1.5%    1.68% on VDD, 1.77% on VSS (12.4 mV)   top sign-off 1, open
-                        at the data buffer's macro 5
-==============  ======  =====================================  ==============================
+==============  ======  =====================================  ==================================
+Lane partition  1.5%    0.39% (2.7 mV)                         dqm_lane.signoff_4
+Top             1.5%    1.68% on VDD, 1.77% on VSS (12.4 mV)   dqm.signoff_1, previous grid, the
+                        at the data buffer's macro 5           lanes counted at 0 mW, open
+Top, new grid   1.5%    0.44% on VDD, 0.42% on VSS (3.08 and   run record "top floorplan, taps
+                        2.95 mV), both at the feed points of   and power grid", the flow's static
+                        ``u_lane7``                            analysis of the placed top
+==============  ======  =====================================  ==================================
 
-The drop of the top at the lanes' M5 feed points, which adds to the lane's
-own, has not been reported yet.
+The lanes' current enters the top's grid at their M5 supply pins, so the
+top's drop at those feed points adds to the lane's own. On the new grid
+that sum is at most 0.44% + 0.39% = 0.83% of the supply. The figures of the
+new grid are estimates until sign-off's ir check runs on the routed top.
 
 9. Views
 ========
 
-``make views`` writes the hand-off views of both levels into
-``build/views/``, and ``make signoff`` runs it after both levels' sign-off
-runs. The files of each level are listed in the following table, for
-``dqm_lane`` and ``dqm`` alike.
+``make views`` writes the hand-off views of each level into
+``build/views/LEVEL/`` (``dqm_lane`` and ``dqm``), and ``make signoff`` runs
+it after both levels' sign-off runs. The rules are in ``flow/views.mk``.
+They take the GDS and the database of each level's final stage
+(``6_final``) and the parasitics of each level's sign-off run, and never
+send a level back into its flow. Each source can be set on make's command
+line (``VIEWS``, ``VIEWS_LANE_RESULTS``, ``VIEWS_TOP_RESULTS``,
+``VIEWS_LANE_VIEWS``, ``VIEWS_LANE_SIGNOFF`` and ``VIEWS_TOP_SIGNOFF``). The
+files of each level are listed in the following table.
 
 =================================  ===========================================================
 File                               Contents
@@ -407,7 +579,7 @@ arcs. The SDC files are the project's constraints with the reference register
 that the sign-off command picks written in, so they read without it.
 
 Each level's LEF and timing views are then read back in a fresh OpenROAD
-session. The LEF's signal pins, the pins of each timing view and the pins
+session, which writes ``build/views/LEVEL_readback.rpt``. The LEF's signal pins, the pins of each timing view and the pins
 of an instance in a stand-in parent must match the RTL ports bit for bit
 in name and direction, the LEF must have supply pins, and every bit must
 have a timing arc. Bits without an arc by design are named in
@@ -419,7 +591,7 @@ mismatch, and it also reads the lane's views once damaged by
 into an input) and fails unless that read fails on both.
 
 The views have been tried on the routed lane of lane route 2 and the routed
-top of top sign-off 1, which was built on an earlier lane build. That trial
+top of dqm.signoff_1, which was built on an earlier lane build. That trial
 is no hand-off. The views of the release come from ``make signoff`` on the
 rebuilt top.
 
@@ -434,20 +606,22 @@ the current list.
 Item                   Figure
 =====================  ========================================================================
 rx_fclk from the top   190.9 to 199.1 ps at SS, limit 150 ps, on the earlier lane build
-                       (top sign-off 1)
+                       (dqm.signoff_1)
 Top clk_port           657.7 ps insertion at SS, 194.0 ps skew at SS and 183.0 ps at FF
-                       (top sign-off 1); 464.8 ps and 74.0 ps at SS at global route of the
-                       rebuilt top (run record "top clock distribution")
+                       (dqm.signoff_1). The rebuilt top reads 464.8 ps and 74.0 ps at SS
+                       at global route (run record "top clock distribution").
 Top setup              -93.8 ps at SS on 395 endpoints, -8.5 ps on 40 ``tx_credit`` outputs
-                       (top sign-off 1)
-Top hold               -22.9 ps at FF on 31 scan inputs in func and on 6 in shift, and
-                       -258 ps of output hold at SS on 34 APB outputs in shift (top
-                       sign-off 1, shift read again with the revised shift constraints)
+                       (dqm.signoff_1)
+Top hold               -22.9 ps at FF on 31 scan inputs in func and on 6 in shift
+                       (dqm.signoff_1, shift read again with the revised shift constraints).
+                       The shift budgets of section 7.2 have been read on that database
+                       alone (dqm.shift_check1), not in a full sign-off run.
 Top routing            6,519 router violations after two passes, DRC markers and LVS shorts
-                       of the unfinished route (top sign-off 1)
+                       of the unfinished route (dqm.signoff_1)
 Top electrical         Slew over 320 ps on 378 pins at SS, 90.2 ps clock slew at the lockup
-                       latches at TT against 60 ps (top sign-off 1)
-Top IR drop            1.77% against 1.5% (top sign-off 1); 0.44% in the flow's analysis of
-                       the new grid
+                       latches at TT against 60 ps (dqm.signoff_1)
+Top IR drop            1.77% against 1.5% (dqm.signoff_1). The new grid reads 0.44% in the
+                       flow's analysis (section 8).
+Power                  Measured in func at TT only
 Levels                 The top was judged on the views of an earlier lane build
 =====================  ========================================================================

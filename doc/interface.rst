@@ -94,23 +94,12 @@ presetn      4 pclk cycles, with pclk running                  Synchronizer (2),
                                                                request
 ===========  ================================================  ==============================================
 
-A reset of one clock domain alone has the following effect.
-
-* ``port_rst_n`` alone: every message in the block is lost. ``flit_valid`` is
-  0 and ``lnk_init`` is 1 while the clk_port logic is in reset. Each lane
-  sends the initialize code on ``tx_credit`` (section 5.2). Beats at the lane
-  pins are dropped. An APB access to a clk_port register ends with
-  ``pslverr``. The pclk logic and ``SCRATCH`` keep their state.
-* ``presetn`` alone: an APB transfer in progress is abandoned. A write to a
-  clk_port register that was in flight takes effect or not, and the order is
-  free. Traffic at the lane and north ports goes on unchanged.
-* Both together: everything above.
-
 No port accepts a transfer while the logic behind it is in reset. The first
 transfer after a reset is accepted as follows: a tile beat once the lane has
 returned credits after the initialize code, a flit transfer and a link credit
 once ``lnk_init`` has fallen, and an APB access in the first pclk cycle after
-the ``presetn`` release has passed its synchronizer (2 pclk cycles).
+the ``presetn`` release has passed its synchronizer (2 pclk cycles). What a
+reset does to traffic in progress is given in section 12.
 
 4. Lane receive interface
 =========================
@@ -173,17 +162,22 @@ initialize code may be used.
 side of the ``tx_fclk`` falling edge at the pins. The fields are given in the
 following table, each a count of credits returned in that cycle.
 
-==========  =============  ======  =============================================
-Bits        Field          Range   Meaning
-==========  =============  ======  =============================================
-[4:0]       req_beats      0..16   Request FIFO beat credits
-[7:5]       rsp_beats      0..4    Response FIFO beat credits
-[9:8]       req_msg        0..3    REQ message credits
-[11:10]     rsp_msg        0..3    RSP message credits
-[13:12]     dat_msg        0..3    DATA message credits
-[14]        --             0       Reserved
-[15]        init           0, 1    Initialize code
-==========  =============  ======  =============================================
+==========  =============  ========  =============================================
+Bits        Field          Values    Meaning
+==========  =============  ========  =============================================
+[4:0]       req_beats      0, 1, 16  Request FIFO beat credits
+[7:5]       rsp_beats      0, 1, 4   Response FIFO beat credits
+[9:8]       req_msg        0 to 3    REQ message credits
+[11:10]     rsp_msg        0 to 3    RSP message credits
+[13:12]     dat_msg        0 to 3    DATA message credits
+[14]        --             0         Reserved
+[15]        init           0, 1      Initialize code
+==========  =============  ========  =============================================
+
+A beat field carries the full count (16 or 4) only in the first word after
+the initialize code, and 0 or 1 in every other word, since the lane pops at
+most one beat of each FIFO per cycle. Bits 1 to 3 and 6 are therefore always
+0, as is the reserved bit 14.
 
 5.2 Initialize code
 -------------------
@@ -192,8 +186,9 @@ The initialize code is the word ``16'h8000``. A lane sends it while the
 clk_port logic is in reset, then until the release of its rx_fclk reset has
 been seen back in clk_port, then for 16 more cycles. A lane whose tile clock
 is stopped therefore sends the code until the clock runs. The next word
-returns the full beat credits (16 request, 4 response). Message credits follow
-as the top grants them.
+returns the full beat credits (16 request, 4 response) and the message credits
+granted while the code was sent, at most 3 of a class in one word. Further
+message credits follow as the top grants them.
 
 5.3 Message credit grants
 -------------------------
@@ -268,25 +263,53 @@ Where messages meet on one address or resource, the outcome is given in the
 following table. Where it says the order is free, a checker must accept every
 order.
 
-==================================  ============================================================
-Meeting                             Outcome
-==================================  ============================================================
-REQ after REQ, one lane             Leave in arrival order
-DATA after DATA, one lane           Leave in arrival order
-RSP after RSP, one lane             Leave in arrival order
-REQ and DATA, one lane, same line   Leave in arrival order (arrival of a DATA is its DHDR)
-REQ and DATA, one lane, other line  Order free
-RSP against REQ or DATA             Order free. A response is never held behind a request.
-Messages of different lanes         Order free
-Header and line write ports         One header and one line per cycle. Responses are written
-                                    first, lanes in rotation. Order among lanes free.
-Shared pool                         Order among lanes free. Reserved shares are never used
-                                    by another lane or class.
-Header read port, arbiter           One message granted per cycle. Order among eligible
-                                    queue heads free, responses before others, every head
-                                    granted while its class has link credits.
-Link credits of one class           One grant per credit. Order among lanes free.
-==================================  ============================================================
+====================================  ============================================================
+Meeting                               Outcome
+====================================  ============================================================
+REQ after REQ, one lane               Leave in arrival order
+DATA after DATA, one lane             Leave in arrival order
+RSP after RSP, one lane               Leave in arrival order
+REQ and DATA, one lane, same line     Leave in arrival order (arrival of a DATA is its DHDR)
+REQ and DATA, one lane, other line    Order free
+RSP against REQ or DATA               Order free. A response is never held behind a request.
+RSP between a DHDR and its DATA       The RSP is taken and may leave before the DATA message,
+beats, one lane                       which is not affected (section 4.1).
+REQ or DHDR before the last DATA      The unfinished DATA message is dropped (section 8), and
+beat, one lane                        the new message is taken.
+Messages of different lanes           Order free, also on one line
+DHDR and its four DATA slots          The DATA slots follow the DHDR at once, with no other
+                                      slot between them, also across flits (section 6.1).
+Header and line write ports           One header and one line per cycle. Responses are written
+                                      first, lanes in rotation. Order among lanes free.
+Shared pool                           Order among lanes free. Reserved shares are never used
+                                      by another lane or class.
+Header read port, arbiter             One message granted per cycle. Order among eligible
+                                      queue heads free, responses before others, every head
+                                      granted while its class has link credits.
+Beat credits of the two FIFOs         Independent. A request beat never waits for a response
+                                      beat credit, nor the reverse.
+Message credits of one class, one     Granted while the lane's count is below the class's cap
+lane                                  (section 5.3). A lane below its reserved share is granted
+                                      within 8 cycles.
+Message credits, different lanes      Order free
+Pool credits of REQ and DATA, one     Given in turn (section 5.3)
+lane
+Link credits of one class             One grant per credit. Order among lanes free.
+Link credits of different classes     Independent counters. Of the link credits, a message
+                                      needs only one of its own class, so a response never
+                                      waits for a REQ or DATA credit.
+Link credit return and grant in one   Both count. The counter holds the credits returned less
+cycle                                 the messages granted.
+APB access against traffic            An APB access never stalls or changes traffic.
+APB read of a clk_port register       The value is taken in one clk_port cycle between the
+                                      setup phase and the end of the access. The cycle is free,
+                                      so a count that changes meanwhile may be read at any value
+                                      that it held in that span.
+LANE_ERR i clear and an error of      The clear wins, and that error is not counted. An error
+lane i in the same clk_port cycle     in any later cycle is counted.
+port_rst_n or presetn against         As given in section 12
+traffic
+====================================  ============================================================
 
 The line address is ``rx_data[45:0]`` of the REQ or DHDR beat. Two messages
 meet on a line when these bits are equal.
@@ -316,7 +339,8 @@ DATA beats until the first header, counting them as orphans.
 ============
 
 The registers are reached over APB3 at byte addresses, ``paddr[1:0]`` being
-ignored. Registers marked pclk answer with no wait state. Registers marked
+ignored. The slave starts an access in its setup phase on ``psel`` and does
+not read ``penable``. Registers marked pclk answer with no wait state. Registers marked
 clk_port are reached through a handshake into clk_port, with at most 8 wait
 states, and an access to them while the clk_port logic is in reset ends with
 ``pslverr`` = 1, with no effect. An access to an unmapped address ends with
@@ -346,9 +370,10 @@ first pool credit is granted, which follows a port reset within a few cycles.
 10. Lane partition ports
 ========================
 
-The lane partition ``dqm_lane`` has the south ports of one lane with the
-timing of section 4 at its own pins, and the ports toward the top in the
-following table, all on ``clk_port``.
+The ports of the lane partition ``dqm_lane`` are listed in the following
+table. The south ports are those of one lane, with the timing of sections 4
+and 5 at the partition's own pins. The scan ports are those of one chain,
+and every other port is on ``clk_port``.
 
 =================  ====  =====  ==============================================================
 Port               Dir   Width  Function
@@ -436,3 +461,37 @@ with RSP link credits and ``flit_ready`` at 1.
 With all eight lanes sending DATA messages back to back, one message in sixteen
 being a REQ or an RSP, link credits returned at once and ``flit_ready`` at 1,
 at least 99% of ``clk_port`` cycles transfer a flit of four non-empty slots.
+
+12. Resets in traffic
+=====================
+
+Either reset may be asserted at any time, in any cycle of a transfer. The
+outcome of each reset alone is given in the following table. Both together
+have both outcomes, and the two domains leave reset independently.
+
+==============  ==========================================================================
+Reset           Outcome
+==============  ==========================================================================
+``port_rst_n``  The reset reaches the clk_port logic at the third or fourth
+alone           ``clk_port`` rising edge after ``port_rst_n`` falls. From that edge
+                ``flit_valid`` is 0, ``lnk_init`` is 1 and every lane sends the
+                initialize code on ``tx_credit`` (section 5.2). A flit transferred
+                before ``lnk_init`` rises has left the block. Every other message in
+                the block is lost, including a DATA message whose slots were partly
+                transferred, which the link layer abandons on ``lnk_init``
+                (section 6.3). Beats at the lane pins are dropped, and credits that
+                a tile held before the initialize code are void. An APB access to a
+                clk_port register ends with ``pslverr`` = 1 while the reset lasts.
+                One that is in flight when the reset arrives ends with its data or
+                with ``pslverr`` = 1, and the order is free. The pclk logic and
+                ``SCRATCH`` keep their state.
+``presetn``     An APB transfer in progress is abandoned and gets no ``pready``. A
+alone           write to a clk_port register that was in flight takes effect or
+                not, and the order is free. ``SCRATCH`` is cleared. Traffic at the
+                lane and north ports goes on unchanged, and no message or credit
+                is lost.
+==============  ==========================================================================
+
+A message captured at the lane pins before a port reset never leaves at
+the north pins after it. The error counts of every lane are cleared by a
+port reset (section 9).

@@ -12,9 +12,10 @@ spends link credits on them and packs them into one 512-bit flit per clk_port
 cycle at the north edge, which is 64 B x 900 MHz = 57.6 GB/s. It is built in
 ASAP7 for 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C).
 
-The ports, the beat and credit formats, the ordering outcomes and the registers
-are given in the interface specification, and are referred to here by its
-section numbers.
+The ports of both levels, the beat and credit formats, the ordering outcomes
+and the registers are given in tables in the interface specification
+(ports in sections 2 and 10, registers in section 9), and are referred to
+here by its section numbers.
 
 1.1 Levels
 ----------
@@ -388,24 +389,10 @@ under request traffic is 20 cycles. It allows for the four granted messages
 that can stand ahead of the response in the packer's queue, at most four DATA
 messages of twenty slots, or five flits.
 
-7. Errors
-=========
-
-The lane drops malformed messages and returns their credits to the tile as
-given in the interface specification, section 8. The top counts a DATA
-message credit as held by the lane and its tile until the message leaves at
-the north pins. A short DATA message that the lane drops never reaches the
-top, so the lane gives its DATA message credit straight back to the tile and
-the top's count stays correct. Without this, every dropped message would leak
-one credit and the lane would stop after as many errors as its DATA cap. A
-beat of an unknown kind carries no message credit, so only its beat credit is
-returned. The counts of the three error kinds are held in the lane and read
-through the LANE_ERR registers.
-
-8. Clocks, resets and modes
+7. Clocks, resets and modes
 ===========================
 
-8.1 Clocks
+7.1 Clocks
 ----------
 
 The clocks are named in the RTL, the constraints and the limits as in the
@@ -431,7 +418,7 @@ pointers (rx_fclk to clk_port and back), the FIFO words, which are qualified
 by the synchronized pointer, the APB handshake (pclk to clk_port and back,
 with its data qualified) and the resets.
 
-8.2 Resets
+7.2 Resets
 ----------
 
 ``port_rst_n`` is synchronized once for clk_port at the top, and reaches every
@@ -458,7 +445,7 @@ as follows.
   into clk_port, which takes less than one pclk cycle.
 
 The outcome at the ports of each reset alone is given in the interface
-specification, section 3.2. Inside the block the two resets act as follows.
+specification, section 12. Inside the block the two resets act as follows.
 
 * ``port_rst_n`` alone clears every clk_port and rx_fclk flop that holds state.
   The free lists are full again, the queues and the tracker are empty, the
@@ -492,7 +479,7 @@ On ``lnk_init`` the link layer abandons any partly received DATA message and
 takes back every credit, and it returns its full credits after ``lnk_init``
 falls.
 
-8.3 Modes
+7.3 Modes
 ---------
 
 The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode``
@@ -514,6 +501,39 @@ input of every scan flop, but the library times D whatever the scan enable
 holds, so the shift constraints cut exactly the D pins of the scan flops.
 The scan inputs, the lockup latches, the macro inputs and the ports keep
 every check.
+
+Shift runs at 100 MHz. The tester drives every input between 0 and 4 ns
+after the scan_clk rising edge and strobes every output 6 ns after it. The
+top's shift budgets follow from this, as given in the following table. The
+strobe falls 4 ns before the next rising edge, so an output has a delay of
+4 ns for both setup and hold, and an output launched at the next edge
+always changes after the strobe. The budgets count from the mean scan_clk
+arrival at the registers, like every port budget of the block that is not
+source-synchronous.
+
+=======  ======================================  ===========================  ===========================
+Ports    Tester                                  Input or output delay, max   Input or output delay, min
+=======  ======================================  ===========================  ===========================
+Inputs   Driven 0 to 4 ns after the rising edge  4 ns (``-max 4000``)         0 ns (``-min 0``)
+Outputs  Strobed 6 ns after the rising edge      4 ns (``-max 4000``)         4 ns (``-min 4000``)
+=======  ======================================  ===========================  ===========================
+
+The lane partition's shift budgets give every port 4 ns outside the lane
+with a minimum delay of 0, which is stricter than the top's output budget.
+
+8. Errors
+=========
+
+The lane drops malformed messages and returns their credits to the tile as
+given in the interface specification, section 8. The top counts a DATA
+message credit as held by the lane and its tile until the message leaves at
+the north pins. A short DATA message that the lane drops never reaches the
+top, so the lane gives its DATA message credit straight back to the tile and
+the top's count stays correct. Without this, every dropped message would leak
+one credit and the lane would stop after as many errors as its DATA cap. A
+beat of an unknown kind carries no message credit, so only its beat credit is
+returned. The counts of the three error kinds are held in the lane and read
+through the LANE_ERR registers.
 
 9. Floorplan
 ============

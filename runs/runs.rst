@@ -53,8 +53,11 @@ slack. The revised shift constraints, read on the routed top of top
 sign-off 1, leave shift hold at FF -22.9 ps on 6 scan inputs and output hold
 -258 ps at SS on 34 APB outputs (run top-constraints.cfg3). Run
 dqm.shift_check1 tried an output minimum delay of 4 ns in shift, which the
-sdc check refuses (a minimum output delay must be at most 0), so that
-change was withdrawn.
+sdc check refused against the shift budget of the time, whose hold side was
+0. The shift budget now follows the tester's strobe at 6 ns, with 4 ns on
+both sides of every output, and on that database the APB outputs then hold
+by 3.742 ns at SS. The early run dqm.early_shift1 passes the sdc check with
+it.
 
 The records are:
 

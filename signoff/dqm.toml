@@ -49,11 +49,13 @@ name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.1]
 
+# The tester drives every input 0 to 4 ns after the scan_clk edge and
+# strobes every output 6 ns after it, so an output has 4 ns on both sides.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [4.0, 4.0]
 
 [[timing.port]]
 name    = "*"
