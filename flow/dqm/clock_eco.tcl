@@ -47,12 +47,57 @@ read_extraction $spef
 clock_report $block {slow fast} $::env(REPORTS_DIR)/clock_route_first.rpt "clk_port arrivals after routing, taps from global route"
 
 # ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+# The tree stage put BUFx2 delay cells ahead of early leaves, judged on
+# placement estimates. Routed, some of those leaves land over 100 ps after
+# their cluster's mean. Delay cells are taken out again, last first, from
+# every leaf whose mean arrival at SS each removal brings nearer to its
+# cluster's mean. Removing a cell needs no placement, so the fill is put in
+# afterwards as usual.
+proc trim_late_leaves {block} {
+  set changed {}
+  set removed 0
+  foreach cluster [clock_clusters $block] {
+    set cluster_mean [mean [lmap pin [cluster_sink_pins $block $cluster] {clock_arrival $pin slow max}]]
+    set trimmed 0
+    foreach leaf [cluster_leaves $block $cluster] {
+      lassign $leaf input pins
+      set time [mean [lmap pin $pins {clock_arrival $pin slow max}]]
+      while {1} {
+        set net [$input getNet]
+        set driver [net_driver_iterm $net]
+        if {$driver eq "" || [llength [$net getITerms]] != 2} break
+        set cell [$driver getInst]
+        if {![string match clkdly_* [$cell getName]]} break
+        set cell_delay [expr {[clock_arrival [sta::find_pin [$cell getName]/Y] slow max]
+                              - [clock_arrival [sta::find_pin [$cell getName]/A] slow max]}]
+        if {$time - $cell_delay < $cluster_mean - $cell_delay / 2.0} break
+        set upstream [[$cell findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        dict set changed [$upstream getName] $upstream
+        set time [expr {$time - $cell_delay}]
+        incr trimmed
+      }
+    }
+    puts [format "Cluster %-7s mean %.1f ps at SS, %d delay cells removed from late leaves" $cluster $cluster_mean $trimmed]
+    incr removed $trimmed
+  }
+  puts "Delay cells removed: $removed"
+  return [dict values $changed]
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 # A tap moves only the mux input between two nets of its chain, whose
 # buffers stand together at the root, so each change reroutes a few um.
 global_route -start_incremental
-set changed [pick_cluster_taps $block {slow fast}]
+set changed [trim_late_leaves $block]
+lappend changed {*}[pick_cluster_taps $block {slow fast}]
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -60,7 +105,7 @@ foreach net $changed {
   }
 }
 global_route -end_incremental
-puts "Cluster taps moved: [expr {[llength $changed] / 2}]"
+puts "Clock nets routed again: [llength $changed]"
 
 if {[llength $changed]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
