@@ -222,8 +222,9 @@ sees the retire through a bypass.
 
 When the top retires a tag, the tracker frees its entry and releases every
 entry blocked by it, and the released tags are sent to the top on
-``unblock_tags``. A tag is given out again only after its retire, so a late
-unblock can never be taken for a newer message of the same tag. The tracker
+``unblock_tags``. A new header takes the lowest free tag. A tag is given out
+again only after its retire, so a late unblock can never be taken for a
+newer message of the same tag. The tracker
 keeps, for each entry, the set of entries that it waits for, and releases the
 entry when the last of them retires. Because each class leaves in arrival
 order, that is the retire of the youngest match.
@@ -847,15 +848,17 @@ Run                       Stimulus                                        Checks
 ``+test=latency``         Single messages on each lane, the rx_fclk       Prints ``FIGURE uncontended_latency_cycles``,
                           phase swept                                     at most 14
 ``+test=ordering``        Same-line REQ, DATA, REQ sequences with tag     Order of the interface specification,
-                          reuse under zero DATA link credits, the         section 7, and no lane left hanging
-                          retire swept across a blocked DHDR, chains of
-                          22 messages a lane in which each DATA waits
-                          on one REQ and short DATA messages are
+                          reuse under zero DATA link credits, the         section 7, and no lane left hanging. In
+                          retire swept across a blocked DHDR, chains of   the tag reuse case every waiter stands at
+                          22 messages a lane in which each DATA waits     least 4 cycles at the head of its queue
+                          on one REQ and short DATA messages are          with its own blocker held.
                           dropped at tags 0 to 21, twice on each lane,
                           a release followed by a drop (section 12.6),
-                          and single waits between each tag of a block
+                          single waits between each tag of a block
                           of 1 to 6 tags and each tag of the block above
-                          it, with the blockers' class starved
+                          it, with the blockers' class starved, and
+                          tag reuse after a release on tags 12 to 23
+                          of every lane
 ``+test=responses``       Every lane saturates requests with occasional   Response bound of 20 cycles
                           responses, some between a DHDR and its data
                           beats while the tile is out of beat credits
@@ -882,6 +885,22 @@ Run                       Stimulus                                        Checks
 A bench assertion active in every run checks that a granted response is placed
 within one flit.
 
+The tag reuse case of ``+test=ordering`` runs on one lane at a time, in two
+rounds for each lane. With the blockers' class starved, the lane sends
+twelve blockers and then twelve waiters of the other class, each waiter on
+the line of its own blocker. Nothing of the lane leaves meanwhile and the
+tracker gives out its lowest free tag, so the waiters hold tags 12 to 23. The
+blockers are then let out one link credit every 16 cycles. Each waiter
+reaches the head of its queue with its own blocker still held, and is
+released and granted as soon as that blocker leaves. The second round gives
+the same tags to waiters of the other class. A released bit that a late
+unblock sets after the retire of the first round would let such a waiter
+leave ahead of its blocker, which the scoreboard reports. The lane needs all
+of its caps, 20 credits from the shared pool, and gets them because the
+other lanes hold about half of their own pool credits in each class (the
+interface specification, section 5.3). Two lanes at a time would need 40 of
+the 80 pool credits, which the other lanes do not always leave free.
+
 The reset tests are listed in the following table with the runs that hold
 them. In every one of them the tiles, the link model and the scoreboard check
 the initialize code on ``tx_credit`` during the reset and for 16 cycles after
@@ -892,7 +911,8 @@ that every credit is accounted for at the end. The start of
 ``+test=reset_sweep`` takes random values in every flop and memory of the RTL
 (``+verilator+rand+reset+2``), and gate simulation repeats every run from three
 random starts and from all ones. Sign-off runs bench.lane_mut1,
-bench.top_mut1 and bench.top_mut2 passed every run of the table.
+bench.top_mut1, bench.top_mut2, bench.top_mut3 and bench.lane_bench3 passed
+every run of the table.
 
 =================================  ==================================================  ====================
 Test                               What it checks                                      Run
@@ -964,9 +984,9 @@ control output is unknown after reset, run once with one rx_fclk held still.
 the command and these scripts.
 
 The mutants that no run catches are listed in the following table, by their
-numbers in runs bench.lane_mut1 (lane) and bench.top_mut2 (top), with the
-reason why the ports cannot show them, or the case that a test still has to
-reach. The design is not changed to remove a mutant.
+numbers in runs bench.lane_mut1 (lane) and bench.top_mut3 (top), with the
+reason why the ports cannot show them. The design is not changed to remove a
+mutant.
 
 ================================================  =========  ===================================================
 Mutant                                            Number     Reason
@@ -1011,14 +1031,16 @@ multiplexer of lane 4                                        scan_clk in test mo
                                                              specified for scan shift alone. The scan shift
                                                              simulation holds the functional clocks low, so it
                                                              does not show it either.
-``release_now[20]`` of lane 4's tracker stuck     Top 90     The entry keeps waiting after its release and
-at 0 in the update of ``waiting``                            sends an unblock in every cycle until its retire
-                                                             frees it, so a late unblock can set a released bit
-                                                             after the retire. That shows only when lane 4 next
-                                                             uses tag 20 for a blocked message whose blocker is
-                                                             still held, which no run reaches yet. A test for it
-                                                             is still to be written.
 ================================================  =========  ===================================================
+
+Top mutant 90, ``release_now[20]`` of lane 4's tracker stuck at 0 in the
+update of ``waiting``, survived run bench.top_mut2. The entry then keeps
+waiting after its release and sends an unblock in every cycle until its
+retire frees it, so a late unblock sets the released bit again after the
+retire. The tag reuse case of ``+test=ordering`` gives tag 20 to a new waiter
+whose blocker is held, which then leaves ahead of its blocker, and catches
+the mutant in run bench.top_mut3, whose draw is the same as that of
+bench.top_mut2, mutant for mutant.
 
 12. Protocol models
 ===================

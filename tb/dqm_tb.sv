@@ -761,25 +761,118 @@ module dqm_tb;
   // the same line ends B short and DATA D, which takes B's tag, arrives
   // behind C. D must wait for C, although B's release came first. Filler
   // REQs between A and B move B's tag.
+  //
+  // An idle lane may hold no more than its reserved REQ share, and the
+  // credit that A frees may go to another lane, so A, the fillers and C
+  // must all fit in the REQ credits that the tile already holds.
   task automatic order_release_then_drop(int lane);
     logic [ADDR_BITS-1:0] line;
+    int                   fillers;
+    int                   start;
+
+    fillers = lane % 6;
+    if (fillers > tile_avail[lane][CRD_REQ_MSG] - 2)
+      fillers = tile_avail[lane][CRD_REQ_MSG] - 2;
 
     line = ADDR_BITS'(random64());
     send_req(lane, line);
-    for (int k = 0; k < lane % 6; k++)
+    for (int k = 0; k < fillers; k++)
       send_req(lane, pick_line(lane, 0));
     send_short(lane, line, 3);
-    while (main_queue[lane].size() > 0)
+    start = port_cycle;
+    while (main_queue[lane].size() > 0 && port_cycle - start < 500)
       step();
+    if (main_queue[lane].size() > 0)
+      bench_error($sformatf("lane %0d tile could not send a release followed by a drop", lane));
     cycles(40);
 
     link_allow[CLS_REQ] = 1;
     cycles(40);
-    if (model.pending_lane_class(lane, CLS_REQ) != lane % 6)
+    if (model.pending_lane_class(lane, CLS_REQ) != fillers)
       bench_error($sformatf("lane %0d REQ did not leave on the one REQ link credit", lane));
     send_req(lane, line);
     send_dat(lane, line);
     cycles(80);
+  endtask
+
+  // Tag reuse after a release, one lane at a time. With one class starved
+  // the lane sends a blocker of that class on each of twelve lines, then a
+  // waiter of the other class on each line in the same order. Nothing of
+  // the lane leaves meanwhile and the tracker gives out its lowest free
+  // tag, so the waiters hold tags 12 to 23. The blockers then leave one at
+  // a time, so each waiter stands at the head of its queue with its own
+  // blocker held, and is granted as soon as that blocker leaves. The next
+  // round gives the same tags to waiters of the other class, which must
+  // not leave on a release left over from the round before.
+  //
+  // The lane needs all 20 of its pool credits above the reserved shares.
+  // Pool credits alternate between REQ and DATA, so the other lanes hold
+  // only about half of theirs in the starved class and their fillers free
+  // enough entries for the lane. Two lanes at a time could fall one short.
+  localparam int REUSE_LINES    = CAP_REQ;
+  localparam int REUSE_GAP      = 16;
+  localparam int REUSE_MIN_WAIT = 4;
+
+  int reuse_wait [REUSE_LINES];
+  int reuse_least;
+
+  task automatic order_tag_reuse(int lane, int waiter);
+    logic [ADDR_BITS-1:0] lines [REUSE_LINES];
+    int                   blocker;
+    int                   start;
+    int                   held;
+    int                   waiters_left;
+
+    blocker = (waiter == CLS_REQ) ? CLS_DAT : CLS_REQ;
+    starve_link(blocker);
+
+    // blockers then waiters on the lane, fillers of the waiters' class elsewhere
+    for (int l = 0; l < LANES; l++) begin
+      idle_pct[l] = 0;
+      if (l != lane) begin
+        for (int k = 0; k < 400; k++)
+          send_class(l, waiter, pick_line(l, 0));
+      end
+    end
+    foreach (lines[k]) begin
+      lines[k] = ADDR_BITS'(random64());
+      send_class(lane, blocker, lines[k]);
+    end
+    foreach (lines[k])
+      send_class(lane, waiter, lines[k]);
+
+    start = port_cycle;
+    while (main_queue[lane].size() > 0 && port_cycle - start < 2500)
+      step();
+    cycles(30);
+    clear_queues();
+    held = model.pending_lane_class(lane, CLS_REQ) + model.pending_lane_class(lane, CLS_DAT);
+    if (held != 2 * REUSE_LINES)
+      bench_error($sformatf("lane %0d holds %0d REQ and DATA messages for tag reuse, not %0d", lane, held, 2 * REUSE_LINES));
+
+    // blockers one at a time, timing each waiter at the head of its queue
+    foreach (reuse_wait[k])
+      reuse_wait[k] = 0;
+    start = port_cycle;
+    while (model.pending_lane_class(lane, blocker) > 0 && port_cycle - start < 1000) begin
+      repeat (REUSE_GAP) begin
+        step();
+        waiters_left = model.pending_lane_class(lane, waiter);
+        if (waiters_left > 0 && model.pending_lane_class(lane, blocker) >= waiters_left)
+          reuse_wait[REUSE_LINES - waiters_left]++;
+      end
+      link_allow[blocker] = 1;
+    end
+    link_allow[blocker] = -1;
+    wait_drain(2000);
+
+    foreach (reuse_wait[k]) begin
+      if (reuse_wait[k] < reuse_least)
+        reuse_least = reuse_wait[k];
+      if (reuse_wait[k] < REUSE_MIN_WAIT)
+        bench_error($sformatf("lane %0d waiter %0d of class %0d stood %0d cycles at its queue head with its blocker held",
+                              lane, k, waiter, reuse_wait[k]));
+    end
   endtask
 
   task automatic test_ordering();
@@ -796,7 +889,7 @@ module dqm_tb;
     logic [ADDR_BITS-1:0] pair_lines [PAIR_BLOCK];
     int                   waiter;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     most_held       = 0;
 
     // read, write and read on one line, with no DATA link credits, so that
@@ -1009,6 +1102,16 @@ module dqm_tb;
       end
     end
     $display("ordering: single waits between tag blocks took %0d cycles", port_cycle - start);
+
+    // tags 12 to 23 of every lane released, then given to new waiters
+    start       = port_cycle;
+    reuse_least = watchdog_cycles;
+    for (int l = 0; l < LANES; l++) begin
+      order_tag_reuse(l, CLS_DAT);
+      order_tag_reuse(l, CLS_REQ);
+    end
+    $display("ordering: tag reuse took %0d cycles, every waiter at least %0d cycles at its queue head with its blocker held",
+             port_cycle - start, reuse_least);
     idle_audit(1'b1);
   endtask
 
