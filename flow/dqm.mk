@@ -57,12 +57,15 @@ TOP_INPUTS_scan      = $(TOP_RESULTS)/1_2_yosys_plain.v $(TOP_SDC) $(TOP_LANE_AB
 TOP_INPUTS_floorplan = $(TOP_STAMPS)/scan.sum $(addprefix flow/dqm/,floorplan.tcl tapcell.tcl pdn.tcl pins.tcl) \
                        $(wildcard flow/dqm/pins.txt) \
                        flow/dqm/wire_rc.tcl
-TOP_INPUTS_gpl       = $(TOP_STAMPS)/floorplan.sum flow/dqm/scan_stitch.tcl $(TOP_LANE_ROUTED_NETLIST)
+TOP_INPUTS_gpl       = $(TOP_STAMPS)/floorplan.sum flow/dqm/scan_stitch.tcl flow/common/scan.tcl \
+                       $(TOP_LANE_ROUTED_NETLIST)
 TOP_INPUTS_place     = $(TOP_STAMPS)/gpl.sum flow/dqm/resize.tcl flow/dqm_lane/supplies.tcl
 TOP_INPUTS_cts       = $(TOP_STAMPS)/place.sum $(addprefix flow/dqm/,clock_prep.tcl cts.tcl) \
+                       flow/common/clock_cells.tcl \
                        $(wildcard $(addprefix flow/dqm/,clock_taps.tcl scan_order.tcl)) $(TOP_SDC)
 TOP_INPUTS_grt       = $(TOP_STAMPS)/cts.sum $(addprefix flow/dqm/,grt.tcl clock_grt.tcl clock_taps.tcl)
 TOP_INPUTS_route     = $(TOP_STAMPS)/grt.sum $(addprefix flow/dqm/,eco.tcl clock_eco.tcl clock_taps.tcl) \
+                       flow/common/eco.tcl \
                        constraints/dqm_shift.sdc
 TOP_INPUTS_final     = $(TOP_STAMPS)/route.sum $(TOP_LANE_GDS)
 

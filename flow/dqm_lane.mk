@@ -51,12 +51,15 @@ lane_abstract:  $(LANE_VIEWS)/dqm_lane.lef $(addprefix $(LANE_VIEWS)/dqm_lane_,s
 # file time. A stage's inputs include the stamp of the stage before it.
 LANE_INPUTS_synth     = $(LANE_RTL) $(LANE_SDC) $(LANE_CONFIG)
 LANE_INPUTS_floorplan = $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC) $(LANE_CONFIG) $(LANE_FLOORPLAN_HOOKS)
-LANE_INPUTS_gpl       = $(LANE_STAMPS)/floorplan.sum flow/dqm_lane/supplies.tcl flow/dqm_lane/scan_stitch.tcl
+LANE_INPUTS_gpl       = $(LANE_STAMPS)/floorplan.sum flow/dqm_lane/supplies.tcl flow/dqm_lane/scan_stitch.tcl \
+                        flow/common/scan.tcl
 LANE_INPUTS_place     = $(LANE_STAMPS)/gpl.sum
-LANE_INPUTS_cts       = $(LANE_STAMPS)/place.sum $(addprefix flow/dqm_lane/,clock_cells.tcl cts.tcl gate_tree.tcl scan_hold.tcl) $(LANE_SDCS)
+LANE_INPUTS_cts       = $(LANE_STAMPS)/place.sum $(addprefix flow/dqm_lane/,clock_cells.tcl cts.tcl gate_tree.tcl scan_hold.tcl) $(LANE_SDCS) \
+                        flow/common/clock_cells.tcl
 LANE_INPUTS_grt       = $(LANE_STAMPS)/cts.sum
 LANE_INPUTS_route     = $(LANE_STAMPS)/grt.sum
-LANE_INPUTS_eco       = $(LANE_STAMPS)/route.sum flow/dqm_lane/eco.tcl constraints/dqm_lane_shift.sdc
+LANE_INPUTS_eco       = $(LANE_STAMPS)/route.sum flow/dqm_lane/eco.tcl constraints/dqm_lane_shift.sdc \
+                        flow/common/eco.tcl
 LANE_INPUTS_final     = $(LANE_STAMPS)/eco.sum
 LANE_INPUTS_abstract  = $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_SDC)
 

@@ -9,38 +9,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join [file dirname [info script]] .. common clock_cells.tcl]
 
 # ----------------------------------------------------------------------------
 # Clock cells to SLVT
 # ----------------------------------------------------------------------------
-# The scan clock muxes and the clock gates are instantiated in RVT. They take
-# the flavour of the tree buffers, so that every level scales alike between
-# corners, as in the lanes.
-set clock_cells {}
-foreach port {clk_port pclk scan_clk} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend clock_cells [$iterm getInst]
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_cells $inst
-  }
-}
-
-set swapped 0
-foreach inst [lsort -unique $clock_cells] {
-  if {![regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> stem]} continue
-  set faster [$db findMaster ${stem}_ASAP7_75t_SL]
-  if {$faster eq "NULL"} {
-    error "clock_prep.tcl: no SLVT twin of [[$inst getMaster] getName]"
-  }
-  $inst swapMaster $faster
-  incr swapped
-}
-puts "Clock cells: $swapped moved to SLVT"
+clock_cells_to_slvt $block {clk_port pclk scan_clk}
 
 # ----------------------------------------------------------------------------
 # Sinks kept out of the tree

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 # The functional round runs first in a child session, and this session then
 # takes the shift round. The two modes' SDCs set input delays against
@@ -31,48 +32,6 @@ proc read_parasitics {spef} {
   }
 }
 
-# Pins of every signal net, to find the nets that a round changes
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names [lmap iterm [$net getITerms] { $iterm getName }]
-    dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] { $bterm getName }]]]
-  }
-  return $pins
-}
-
-proc cell_masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# New cells by master, and resized cells
-proc report_changes {label masters_before block} {
-  set added {}
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name   [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters_before $name]} {
-      dict incr added $master
-    } elseif {[dict get $masters_before $name] ne $master} {
-      incr resized
-    }
-  }
-  set total 0
-  dict for {master count} $added {
-    puts [format "ECO %s: %5d x %s" $label $count $master]
-    incr total $count
-  }
-  puts "ECO $label: $total cells added, $resized resized"
-}
-
 # Hold misses that repair_timing leaves (RSZ-0064) get one BUFx2 more at
 # their own pin in each round, until none is left.
 proc mend_hold {margin} {
@@ -97,27 +56,10 @@ proc mend_hold {margin} {
   puts "ECO $::step: $added buffers inserted at single pins"
 }
 
-# Legalizes the new and resized cells with every other cell locked, routes
-# the nets whose pins changed and puts the fill back.
+# Legalizes the new and resized cells, routes the nets whose pins changed
+# and puts the fill back.
 proc place_and_route {block cells_before pins_before} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]
-        && [dict get $cells_before [$inst getName]] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  place_changed_cells $block $cells_before
 
   # A resized cell keeps its net's pins but not their shapes, so its nets
   # are routed again too.
@@ -197,27 +139,11 @@ if {$step eq "shift"} {
 # ============================================================================
 # The functional round loads both corners, so that repair_design sees the
 # slew at SS and hold repair keeps setup at SS. The shift round loads the
-# fast corner alone, where shift hold binds, as sign-off times it.
-#
-# In shift the clock gates' clock arcs are read without their when condition,
-# as sign-off reads them. With it, OpenSTA passes no edge through a gate
-# whose SE is held at 1, and the gated flops would drop out of the timing and
-# of the mean clock arrival that the port budgets count from.
+# fast corner alone, as sign-off times it.
 if {$step eq "func"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
 } else {
-  foreach lib $::env(FAST_LIB_FILES) {
-    if {[string match *_SEQ_* $lib]} {
-      set original [open $lib]
-      set text [read $original]
-      close $original
-      set lib $::env(OBJECTS_DIR)/[file tail $lib]
-      set copy [open $lib w]
-      puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-      close $copy
-    }
-    read_liberty $lib
-  }
+  read_fast_libraries
 }
 read_db $start_db
 source $::env(LAYER_PARASITICS_FILE)

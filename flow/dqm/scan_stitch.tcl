@@ -2,179 +2,22 @@
 # scan_stitch.tcl : top scan chains through the lanes
 # ============================================================================
 
-# ORFS sources this file inside a procedure, so the procedures below take
-# what they need as arguments.
-
-# ----------------------------------------------------------------------------
-# Procedures
-# ----------------------------------------------------------------------------
-# The input pin of a cell that carries its clock onward: CLK of a clock gate,
-# A of a buffer or inverter.
-proc clock_input {inst} {
-  foreach pin {CLK A} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Walks from a clock pin up to the root net of its tree, through clock
-# gates and buffers. Returns the root's clock port, or "" off every tree.
-proc clock_tree_of {iterm roots} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    if {[dict exists $roots [$net getName]]} {
-      return [dict get $roots [$net getName]]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set iterm [clock_input $driver]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Orders flops in horizontal strips from south to north, running each strip
-# the other way from the last.
-proc serpentine {flops strip} {
-  set strips {}
-  foreach flop $flops {
-    lassign $flop name inst x y
-    dict lappend strips [expr {int(floor($y / $strip))}] $flop
-  }
-  set order {}
-  set westward 0
-  foreach key [lsort -integer [dict keys $strips]] {
-    set row [lsort -real -index 2 [dict get $strips $key]]
-    if {$westward} {
-      set row [lreverse $row]
-    }
-    lappend order {*}$row
-    set westward [expr {!$westward}]
-  }
-  return $order
-}
-
-proc is_first_sync_stage {name} {
-  return [string match {*gen_stage?0?.stage_q*} [string map {\\ ""} $name]]
-}
-
-# Moves a flop that is a synchronizer's first stage away from the end of a
-# chain segment, whose output meets a pin that no scan mux blocks.
-proc keep_sync_off_end {order} {
-  set last [expr {[llength $order] - 1}]
-  while {$last > 0 && [is_first_sync_stage [lindex $order $last 0]]} {
-    incr last -1
-  }
-  if {$last != [llength $order] - 1} {
-    set moved [lindex $order end]
-    set order [lreplace $order end end [lindex $order $last]]
-    set order [lreplace $order $last $last $moved]
-  }
-  return $order
-}
-
-# The output net of a flop or latch, made when the pin is unconnected.
-proc output_net {block inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Threads the chain through the flops in order. Returns the last output net.
-proc thread {block chain_net order} {
-  foreach flop $order {
-    lassign $flop name inst x y
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $chain_net
-    set chain_net [output_net $block $inst QN]
-  }
-  return $chain_net
-}
-
-proc place_near {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
+source [file join [file dirname [info script]] .. common scan.tcl]
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # The top has two trees, each behind a scan clock mux: clk_port and pclk.
 # The lanes take clk_port and scan_clk straight from the ports.
-set roots     {}
-set root_nets {}
-set root_muxes {}
-foreach port {clk_port pclk} {
-  foreach load [[[$block findBTerm $port] getNet] getITerms] {
-    set mux [$load getInst]
-    if {[[$mux getMaster] isBlock]} continue
-    foreach iterm [$mux getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set roots [[$iterm getNet] getName] $port
-        dict set root_nets $port [$iterm getNet]
-        dict set root_muxes $port $mux
-      }
-    }
-  }
-}
-if {[dict size $roots] != 2} {
-  error "scan_stitch.tcl: found tree roots [dict keys $roots], expected one behind clk_port and one behind pclk"
-}
+lassign [clock_roots $block {clk_port pclk}] roots root_nets root_muxes
 
 # ----------------------------------------------------------------------------
 # Scan flops by tree
 # ----------------------------------------------------------------------------
 # Flops with an asynchronous reset have no scan twin and stay off the chains.
-set members  [dict create clk_port {} pclk {}]
-set off_tree {}
-set async    0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master_name]} {
-    incr async
-    continue
-  }
-  if {![string match SDFH* $master_name]} {
-    if {[regexp {^(SDF|DFF)} $master_name]} {
-      error "scan_stitch.tcl: [$inst getName] is a $master_name, not a rising-edge scan flop"
-    }
-    continue
-  }
-  set tree [clock_tree_of [$inst findITerm CLK] $roots]
-  if {$tree eq ""} {
-    lappend off_tree [$inst getName]
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend members $tree [list [$inst getName] $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-if {[llength $off_tree]} {
-  error "scan_stitch.tcl: scan flops on no known tree: [lrange $off_tree 0 9]"
-}
+lassign [scan_flops_by_tree $block $roots {clk_port pclk}] members async
 
 # ----------------------------------------------------------------------------
 # Lanes
@@ -225,8 +68,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # The tree hooks take the latch clocks off the root while the tree is built
 # and put them back afterwards. DLL is open while its clock is low.
 set strip         1.62
-set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 set port_mux  [dict get $root_muxes clk_port]
 set apb_mux   [dict get $root_muxes pclk]
@@ -245,32 +87,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_net [odb::dbNet_create $block "scan_lane_$chain"]
   $lane_scan_out connect $chain_net
 
-  set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-  place_near $latch $port_mux_x $port_mux_y
-  [$latch findITerm CLK] connect [dict get $root_nets clk_port]
-  [$latch findITerm D] connect $chain_net
-  set chain_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-  [$latch findITerm Q] connect $chain_net
+  set chain_net [lockup_latch $block scan_lockup_$chain $port_mux_x $port_mux_y \
+    [dict get $root_nets clk_port] $chain_net]
   incr lockups
   set top_order {}
 
   # The pclk flops come first on chain 0. Their tree is not balanced to
   # clk_port, so a second latch on the pclk root closes the segment.
   if {$chain == 0 && [llength $apb_flops]} {
-    set apb_order [keep_sync_off_end [serpentine $apb_flops $strip]]
+    lassign [serpentine $apb_flops $strip 0 0] apb_order
+    set apb_order [keep_sync_off_end $apb_order]
     set chain_net [thread $block $chain_net $apb_order]
     lappend top_order {*}$apb_order
 
-    set apb_latch [odb::dbInst_create $block $latch_master "scan_lockup_pclk"]
-    place_near $apb_latch $apb_mux_x $apb_mux_y
-    [$apb_latch findITerm CLK] connect [dict get $root_nets pclk]
-    [$apb_latch findITerm D] connect $chain_net
-    set chain_net [odb::dbNet_create $block "scan_lockup_pclk_q"]
-    [$apb_latch findITerm Q] connect $chain_net
+    set chain_net [lockup_latch $block scan_lockup_pclk $apb_mux_x $apb_mux_y \
+      [dict get $root_nets pclk] $chain_net]
     incr lockups
   }
 
-  set port_order [keep_sync_off_end [serpentine [lindex $slices $chain] $strip]]
+  lassign [serpentine [lindex $slices $chain] $strip 0 0] port_order
+  set port_order [keep_sync_off_end $port_order]
   set chain_net [thread $block $chain_net $port_order]
   lappend top_order {*}$port_order
 
@@ -326,9 +162,4 @@ lappend lines "" \
   [format "lockup latches %d (DLLx1), left out %d flops with asynchronous reset" $lockups $async] \
   "Every SDFH inverts (QN) and no latch does. Each chain shifts once per flop."
 
-set report [open [file join $::env(REPORTS_DIR) scan_chain.rpt] w]
-foreach line $lines {
-  puts $line
-  puts $report $line
-}
-close $report
+write_scan_report $lines

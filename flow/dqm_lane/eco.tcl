@@ -3,25 +3,11 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 # Sign-off times each corner in a session of its own, so the repair loads the
-# fast corner alone, where shift hold binds. The clock gates' clock arcs are
-# read without their when condition, as sign-off reads them. With it,
-# OpenSTA passes no edge through a gate whose SE is held at 1 in shift, and
-# the gated flops would drop out of the timing and of the mean clock arrival
-# that the port budgets count from.
-foreach lib $::env(FAST_LIB_FILES) {
-  if {[string match *_SEQ_* $lib]} {
-    set original [open $lib]
-    set text [read $original]
-    close $original
-    set lib $::env(OBJECTS_DIR)/[file tail $lib]
-    set copy [open $lib w]
-    puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-    close $copy
-  }
-  read_liberty $lib
-}
+# fast corner alone.
+read_fast_libraries
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
@@ -29,19 +15,6 @@ source $::env(FASTROUTE_TCL)
 set block  [ord::get_db_block]
 set margin $::env(LANE_SHIFT_HOLD_MARGIN)
 set spef   $::env(RESULTS_DIR)/5_4_eco.spef
-
-# Pins of every net, to find the nets that the repair changes
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names [lmap iterm [$net getITerms] { $iterm getName }]
-    dict set pins [$net getName] [lsort [concat $names [lmap bterm [$net getBTerms] { $bterm getName }]]]
-  }
-  return $pins
-}
 
 # ============================================================================
 # Shift timing on extracted parasitics
@@ -66,7 +39,7 @@ puts "ECO: [llength $short] shift endpoints under $margin ps at FF before the re
 # ============================================================================
 # Hold buffers
 # ============================================================================
-set cells_before [lmap inst [$block getInsts] { $inst getName }]
+set cells_before [cell_masters $block]
 set pins_before  [net_pins $block]
 
 remove_fillers
@@ -111,33 +84,8 @@ puts "ECO: $added buffers inserted at single pins, ports included"
 # ============================================================================
 # Placement
 # ============================================================================
-# Only the new cells may move, so every other cell is locked while they are
-# legalized into the gaps that the fill leaves.
-set old_cells {}
-foreach name $cells_before {
-  dict set old_cells $name 1
-}
-set locked {}
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $old_cells [$inst getName]]} {
-    lappend new_cells [$inst getName]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: [llength $new_cells] cells added"
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+report_changes shift $cells_before $block
+place_changed_cells $block $cells_before
 
 # ============================================================================
 # Routing
