@@ -160,6 +160,7 @@ $(LANE_VIEWS)/dqm_lane_%.lib: $(LANE_STAMPS)/abstract.sum flow/views/timing_view
 	VIEW_WIRE_RC=flow/dqm_lane/wire_rc.tcl VIEW_SDC=$(LANE_SDC) VIEW_CELL=dqm_lane VIEW_CORNER=$* \
 	VIEW_FORWARDED=tx_fclk VIEW_LIB=$@ VIEW_WORK=$(@D)/work $(if $(filter slow,$*),VIEW_LEF=$(@D)/dqm_lane.lef) \
 	VIEW_LIBS="$$($(LANE_ORFS) print-$(LANE_VIEW_LIBS_$*) | sed 's/^[^:]*: //')" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/views/timing_view.tcl \
 	  > $(LANE_VIEWS)/abstract_$*.log 2>&1
 
