@@ -21,6 +21,7 @@ top route 2         dqm       detail rt.   -2.1      -3         -22.6 (FF)   0  
 top sign-off 1      dqm       sign-off     -93.8     -10,590    -22.9 (FF)   --        6,519   5,537
 top clock 1         dqm       global rt.   -33.3     -1,455     -4.2 (FF)    0         --      --
 top floor 1         dqm       global rt.   --        --         --           0         --      --
+top route 3         dqm       detail rt.   -34.0     -391       -20.8 (FF)   0         7,518   5,540
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -44,7 +45,9 @@ its second detailed routing pass, and its DRC figure is the router's count
 after the first. The second was routed in two passes only, and its DRC
 figure is the router's count after them.
 
-Top sign-off 1 is run dqm.signoff_1. Top clock 1 and top floor 1 are the
+Top sign-off 1 is run dqm.signoff_1. Top route 3 gives its slack from the
+global route, each corner in a session of its own, and its DRC figure is
+the router's count after its third pass, where it was stopped. Top clock 1 and top floor 1 are the
 rebuilt top's clock distribution and floorplan, placed on the final lane
 views and judged at global route with the flow's parasitics. Top clock 1
 reads its slack after the cluster taps were picked again, without a repair
@@ -82,3 +85,6 @@ The records are:
 * top floor 1: "Run record: top floorplan, taps and power grid", the tap
   cell, the link clock gate cluster, the credit-return wires and the top
   power grid.
+* top route 3: "Run record: top route 3, on the signed lane", the rebuilt
+  top on the signed lane's views, its clock at global route, the removal of
+  late leaves' delay cells, and the detailed route that did not converge.

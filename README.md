@@ -22,27 +22,32 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 The design is **not signed off**. The lane partition is closed by its own
 sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
-`runs/signoff.csv`). The top's flow has been revised with a new clock
-distribution, spread clock gates, the lane's tap cell, a finer power grid
-over the register files, a copy of the write grant at each merge stage and
-corrected wire estimates, and judged at placement and global route only, on
-the views of lane route 2. Its last routed database and its only sign-off run
-(dqm.signoff_1) come from the previous flow, on the views of an earlier lane
-build, and fail on the items in `signoff/pending`.
+`runs/signoff.csv`). The top was rebuilt on that run's views with the
+revised clock distribution, spread clock gates, the lane's tap cell, the
+finer power grid and the write grant copies (run record "top route 3"). It
+placed, built its tree and routed globally without overflow, but its
+detailed route did not converge (7,518 violations after three passes) and
+was stopped, so the revised top has no routed database and no sign-off run.
+The only routed top and the only top sign-off run (dqm.signoff_1) come from
+the previous flow, on the views of an earlier lane build, and fail on the
+items in `signoff/pending`.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
-stage run at NUM_CORES 8). Top sign-off figures are from run dqm.signoff_1
-(flow of commit f531d54, RTL of commit 156c99e). The revised top's figures
-are from the run records "top clock distribution" and "top floorplan, taps
-and power grid" (commit 54568f9 and those before it). A row that names
+stage run at NUM_CORES 8). Figures marked "top route 3" are the flow's own
+estimates at global route of the rebuilt top (sources of commit 9b9a198 to
+global route; the later commits change the lane's pin script, the view
+recipe and the flow scripts' procedures, each checked to give the same
+databases or views). Top sign-off figures are from run dqm.signoff_1 (flow
+of commit f531d54, RTL of commit 156c99e). Bench figures are from
+bench.top_mut3 and bench.lane_bench3 (commit c7e6149). A row that names
 another run says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Full flits, workload run | at least 99% | 100% | dqm_lane.signoff_4, bench.top_mut2 |
+| Full flits, workload run | at least 99% | 100% | dqm_lane.signoff_4, bench.top_mut3 |
 | Uncontended latency | at most 14 cycles | 12 cycles | same runs |
-| RTL line and branch coverage | 90% each | top 98.8% and 98.1%, lane 100% and 100% | bench.top_mut2, dqm_lane.signoff_4 |
-| Mutants | 85% of 30, 70% of 20 | top 96.7% and 95%, lane 93.3% and 85% | bench.top_mut2, dqm_lane.signoff_4 |
+| RTL line and branch coverage | 90% each | top 98.8% and 98.1%, lane 100% and 100% | bench.top_mut3, dqm_lane.signoff_4 |
+| Mutants | 85% of 30, 70% of 20 | top 96.7% and 100%, lane 93.3% and 85% | bench.top_mut3, dqm_lane.signoff_4 |
 | Lane outline and utilization | 1 x 2, 58%, at most 4,940 um2 | 49.68 x 99.36 um (4,936 um2), 58.7% placed | run record "lane receive tree and second sign-off" |
 | Lane setup slack, SS and FF | 0 | +15.6 ps and +31.2 ps (func) | dqm_lane.signoff_4 |
 | Lane hold slack, FF | 0 | func +7.2 ps, shift +4.4 ps | dqm_lane.signoff_4 |
@@ -51,16 +56,17 @@ another run says so.
 | TX pin window, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | dqm_lane.signoff_4, own script |
 | rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | dqm_lane.signoff_4, own script |
 | clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
-| Top clk_port insertion and skew, rebuilt top | 600 ps and 100 ps (targets 500 and 80) | 464.8 ps and 74.0 ps at SS, 309.3 ps and 66.3 ps at FF, at global route, on estimates | "top clock distribution", run 1 |
+| Top clk_port insertion and skew, rebuilt top | 600 ps and 100 ps | 549.5 ps and 163.8 ps at SS, 408.8 ps and 156.4 ps at FF at global route; 505.2 ps and 119.5 ps at SS with the late leaves' delay cells removed (open) | top route 3, estimates |
 | Top clk_port insertion and skew, routed | 600 ps, 100 ps | 657.7 ps and 194.0 ps at SS (open) | own script on dqm.signoff_1's database |
 | rx_fclk insertion from the top pins | at most 150 ps | 190.9 to 199.1 ps at SS on the earlier lane build (open) | own script on dqm.signoff_1's database |
-| Top setup slack, SS | 0 | -93.8 ps, 395 endpoints (open); -33.3 ps at global route on the rebuilt top | dqm.signoff_1, "top clock distribution" |
-| Top hold slack, FF | 0 | func -22.9 ps on 31 endpoints; shift -22.9 ps on 6, output hold -258 ps on 34 APB outputs (open) | dqm.signoff_1, top-constraints.cfg3 |
-| TX window at the top's pins, SS | within 70 ps of the falling edge | setup -5.9 ps through the lane views, equal in all lanes to 0.1 ps (open) | "top floorplan, taps and power grid" |
-| Top routing, DRC, LVS | clean | 6,519 router violations after two passes (open) | dqm.signoff_1 |
+| Top setup slack, SS | 0 | -34.0 ps on 86 endpoints at global route (open); -93.8 ps on 395 routed | top route 3, dqm.signoff_1 |
+| Top hold slack, FF | 0 | func -20.8 ps on 94 at global route, +1.0 ps with the late leaves' delay cells removed (open) | top route 3 |
+| Top shift timing | 0 | hold FF -22.9 ps on 6 scan inputs (open); APB output hold +3.742 ns at SS with the tester's strobe | top-constraints.cfg3, dqm.shift_check1 on dqm.signoff_1's database |
+| TX window at the top's pins, SS | within 70 ps of the falling edge | setup -3.0 to -4.2 ps through the lane views, every lane (open) | top route 3 |
+| Top routing, DRC, LVS | clean | detailed route stopped at 7,518 violations (open) | top route 3 |
 | Top IR drop | 1.5% | 1.68% VDD, 1.77% VSS routed (open); 0.44% and 0.42% on the new grid in the flow's analysis | dqm.signoff_1, "top floorplan, taps and power grid" |
 | Crossings and structure at the top | every crossing listed | every item passes | top-constraints.cfg4 on dqm.signoff_1's database |
-| SLVT share | at most 32% | lane 11.2%, top 16.0% placed | own script, the lane's database before its last ECO route and the rebuilt top's placement |
+| SLVT share | at most 32% | lane 11.2%, top 17.5% at global route | own script on the lane; cell names of top route 3's database |
 | Scan shift through every chain | every bit | lane 5,025 bits, top 8 chains of 5,636 or 5,637 flops, 0 differ | `make check_scan_shift` on dqm.signoff_1's netlist |
 | Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
 | Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, top not reached | dqm_lane.signoff_4, dqm.signoff_1 |
@@ -68,12 +74,21 @@ another run says so.
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
 
-- The rebuilt top has not been routed. Its clock trunk is routed on M4 and
-  M5, not on M6 and M7 ahead of the signal nets, because holding clock nets
-  to M6 and M7 overflowed M6 over the queue manager's gated trees. Its
-  clusters keep up to 44 ps of their own skew against a 20 ps budget, and
-  the post-route tap stage (`flow/dqm/clock_eco.tcl`) and the top's hold and
-  shift ECO (`flow/dqm/eco.tcl`) have never run end to end.
+- The top's detailed route does not converge. Its global route reserves 10
+  to 25% of each layer, less than the platform's 25%, because the band under
+  the register file row overflowed with more, so the router has to resolve
+  what the global route packed into too few tracks. The floorplan of that
+  band and of the queue manager has to give the router room before the top
+  can be routed.
+- The clock trunk is routed on M4 and M5, not on M6 and M7, because holding
+  clock nets to M6 and M7 overflowed M6 over the queue manager's gated trees.
+  The tree stage's delay cells, judged on placement estimates, leave some
+  leaves 100 ps late at global route. The post-route clock stage takes them
+  out, but even then the skew reads 119.5 ps on the flow's estimates.
+- Lockup latch 0, at the packer's cluster root, feeds the APB flops' scan
+  inputs 220 um away. In functional mode that path is a clk_port to pclk
+  crossing timed at the nearest edges and misses setup by 34.0 ps at global
+  route, though it carries data only in shift.
 - The densest 10 um square east of the register file row is still 82% after
   the tree, because the builder puts three buffers under each 13-flop link
   clock gate at the same point.
@@ -81,16 +96,15 @@ weaknesses are known:
   routed top. The scaling applies to clock nets as well, so at global route
   the tree reads about 70 ps later than extracted and output ports read
   80 to 170 ps worse than sign-off.
-- The SS miss of the TX window at the top (-5.9 ps) comes from the lane's
-  timing views, which derate the whole clock path while the top shares only
-  7 ps of it. Flat timing is the real measure and has not been run.
+- The SS miss of the TX window at the top comes from the lane's timing
+  views, which derate the whole clock path while the top shares only 7 ps of
+  it. Flat timing is the real measure and has not been run on a new top.
 - The lane ECO stage rebuilds every signal wire of the lane from its guides,
   because an incremental detailed route over the kept wires did not converge.
-- Two mutants of the top survive: lane 4's rx_fclk clock mux (test mode
-  only), and lane 4's tracker tag 20 never clearing its wait, which is
-  observable at the ports and still lacks a test.
-- The eco scripts of the two levels share about 20 lines that belong in one
-  proc file, as do the scan stitching and clock cell scripts of the levels.
+- One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
+  only in test mode with a tile clock running.
+- The top's ECO stage has run only in trial mode; its placement and routing
+  part has run only in the lane's ECO.
 
 ## Layout of the repository
 
