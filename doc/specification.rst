@@ -592,9 +592,28 @@ Strip        Gap from lanes to the row   Overflow
 ===========  ==========================  ==================
 
 With the row close to the lanes it covered the north pins of lanes 3 and 4
-and the overflow piled up over the macros, so the strip is 80 um tall and the
-macro row stands above a 20 um band that carries the merge chains. The
-90 um strip routed better but lost over 200 ps on the merge paths.
+and the overflow piled up over the macros, so the strip is 80 um tall. The
+90 um strip routed better but lost over 200 ps on the merge paths, before
+the write grant was registered at each merge stage.
+
+The top placed with a 20 um band under the row routed globally only with
+10 to 25% of each layer reserved, and its detailed route did not converge
+(7,518 violations after three passes, run record "top route 3"). The same
+netlist was therefore routed globally with 50% of M2, 40% of M3 and 30% of
+M4 to M7 reserved, as the detailed router needs, for two band heights in
+the 80 um strip. The results are given in the following table.
+
+===========  ========  ==============  =============  ====================
+Band         Overflow  Of it on M4/M6  Hold buffers   Skew at the tree, SS
+===========  ========  ==============  =============  ====================
+20 um        9,442     8,553           3,547          75.6 ps
+30 um        2,171     1,848           2,359          61.0 ps
+===========  ========  ==============  =============  ====================
+
+The macro row therefore stands above a 30 um band, which leaves 16.4 um
+for the packer between the row and the north edge. The remaining overflow
+lies on the horizontal layers between x = 175 and 275 um, on the merge
+stage buses, the lanes' header buses and the register files' read data.
 
 The ten macros form one row near the middle of the strip. The data
 buffer is four mirrored pairs whose pin edges face a shared channel, and the

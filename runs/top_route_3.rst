@@ -171,13 +171,36 @@ header and line buses (``hdr_beat`` 1,729, ``line_data`` 1,470,
 buses run sideways to a row that is a third of the die wide, and across the
 row the register files leave only M6 free for them.
 
-6. Next
+6. Band under the row
+=====================
+
+As a first step the band under the register file row was deepened from
+20 to 30 um inside the same 80 um strip (``MACRO_ROW_GAP``), in a scratch
+build of the same netlist, run to the tree, and routed globally with the
+same 30 to 50% reserve. The results are given in the following table.
+
+=========================  ==========  ==========
+Figure                     20 um band  30 um band
+=========================  ==========  ==========
+Overflow, all layers       9,442       2,171
+Overflow, M4 and M6        8,553       1,848
+Hold buffers at the tree   3,547       2,359
+Skew at the tree, SS       75.6 ps     61.0 ps
+Setup at the tree, SS      -54.4 ps    -32.0 ps
+=========================  ==========  ==========
+
+The setup figures are the tree stage's, which time the scan inputs with
+``scan_en`` free. The remaining overflow is horizontal, between x = 175 and
+275 um, on the merge stage buses, the lanes' header buses and the register
+files' read data. The 30 um band is taken into the flow for the next run.
+It leaves 16.4 um for the packer north of the row, whose timing was not
+judged beyond the tree.
+
+7. Next
 =======
 
-The top cannot be routed on this floorplan with a reserve that the
-detailed router can honour. The register file row and the write merge
-stages have to be spread along the lane row, so that each lane's buses rise
-into a stage above it and only the merged bus runs sideways, and the band
-under the row has to be sized from the bus widths that cross it. That is a
-floorplan change to be judged at global route with the platform's reserve
-before the next detailed route.
+The next run starts from the 30 um band and is judged at global route with
+the platform's reserve before a detailed route. If overflow is left, the
+register file row and the merge stages have to be spread along the lane
+row, so that each lane's buses rise into a stage above it and only the
+merged bus runs sideways.

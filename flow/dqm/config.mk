@@ -87,7 +87,7 @@ EDGE_MARGIN              = 1.08
 export LANE_CHANNEL      = 8.0
 export PORT_STRIP        = 3.24
 export TOP_STRIP         = 80.0
-export MACRO_ROW_GAP     = 20.0
+export MACRO_ROW_GAP     = 30.0
 
 DIE_SIZE := $(shell awk '$$1 == "SIZE" { \
     printf "%.3f %.3f", 8 * $$2 + 7 * $(LANE_CHANNEL) + 2 * $(EDGE_MARGIN), \

@@ -77,9 +77,11 @@ weaknesses are known:
 - The top's detailed route does not converge. Its global route reserves 10
   to 25% of each layer, less than the platform's 25%, because the band under
   the register file row overflowed with more, so the router has to resolve
-  what the global route packed into too few tracks. The floorplan of that
-  band and of the queue manager has to give the router room before the top
-  can be routed.
+  what the global route packed into too few tracks. With the platform's
+  reserve the placed top overflows 9,442 times, all but 11 on horizontal
+  layers under and over the register file row. A 30 um band under the row,
+  now in the flow, cuts that to 2,171 in a scratch build; the rest still
+  has to be removed before the top can be routed.
 - The clock trunk is routed on M4 and M5, not on M6 and M7, because holding
   clock nets to M6 and M7 overflowed M6 over the queue manager's gated trees.
   The tree stage's delay cells, judged on placement estimates, leave some
