@@ -190,7 +190,26 @@ Setup at the tree, SS      -54.4 ps    -32.0 ps
 =========================  ==========  ==========
 
 The setup figures are the tree stage's, which time the scan inputs with
-``scan_en`` free. The remaining overflow is horizontal, between x = 175 and
+``scan_en`` free. The scratch build was then taken through the flow's
+global route (``make top_grt``, with the flow's own reserve, overflow 0) and
+timed there, each corner in a session of its own with the functional SDC,
+as the following table shows against this run.
+
+=========================  ==========  ==========
+Figure at global route     20 um band  30 um band
+=========================  ==========  ==========
+Setup, SS                  -34.0 ps    -4.2 ps
+Setup endpoints missing    86          40
+Hold, FF                   -20.8 ps    +6.6 ps
+Insertion and skew, SS     549.5 ps,   438.2 ps,
+                           163.8 ps    70.0 ps
+Insertion and skew, FF     408.8 ps,   302.0 ps,
+                           156.4 ps    63.6 ps
+Hold buffers added         184         4
+=========================  ==========  ==========
+
+With the 30 um band, only the 40 ``tx_credit`` pins miss (-3.0 to -4.2 ps,
+the same in every lane, through the lane's views). The remaining overflow is horizontal, between x = 175 and
 275 um, on the merge stage buses, the lanes' header buses and the register
 files' read data. The 30 um band is taken into the flow for the next run.
 It leaves 16.4 um for the packer north of the row, whose timing was not

@@ -34,7 +34,9 @@ items in `signoff/pending`.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "top route 3" are the flow's own
-estimates at global route of the rebuilt top (sources of commit 9b9a198 to
+estimates at global route of the rebuilt top, and those of its 30 um band
+build come from the same netlist placed again with the band of commit
+763efe4 in a scratch build (sources of commit 9b9a198 to
 global route; the later commits change the lane's pin script, the view
 recipe and the flow scripts' procedures, each checked to give the same
 databases or views). Top sign-off figures are from run dqm.signoff_1 (flow
@@ -56,11 +58,11 @@ another run says so.
 | TX pin window, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | dqm_lane.signoff_4, own script |
 | rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | dqm_lane.signoff_4, own script |
 | clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
-| Top clk_port insertion and skew, rebuilt top | 600 ps and 100 ps | 549.5 ps and 163.8 ps at SS, 408.8 ps and 156.4 ps at FF at global route; 505.2 ps and 119.5 ps at SS with the late leaves' delay cells removed (open) | top route 3, estimates |
+| Top clk_port insertion and skew, rebuilt top | 600 ps and 100 ps | 438.2 ps and 70.0 ps at SS, 302.0 ps and 63.6 ps at FF at global route with the 30 um band; 549.5 ps and 163.8 ps at SS with the 20 um band of top route 3 (open, not routed) | top route 3 and its 30 um band build, estimates |
 | Top clk_port insertion and skew, routed | 600 ps, 100 ps | 657.7 ps and 194.0 ps at SS (open) | own script on dqm.signoff_1's database |
 | rx_fclk insertion from the top pins | at most 150 ps | 190.9 to 199.1 ps at SS on the earlier lane build (open) | own script on dqm.signoff_1's database |
-| Top setup slack, SS | 0 | -34.0 ps on 86 endpoints at global route (open); -93.8 ps on 395 routed | top route 3, dqm.signoff_1 |
-| Top hold slack, FF | 0 | func -20.8 ps on 94 at global route, +1.0 ps with the late leaves' delay cells removed (open) | top route 3 |
+| Top setup slack, SS | 0 | -4.2 ps at global route with the 30 um band, on the 40 tx_credit pins alone; -34.0 ps on 86 with the 20 um band; -93.8 ps on 395 routed (open) | top route 3 and its 30 um band build, dqm.signoff_1 |
+| Top hold slack, FF | 0 | func +6.6 ps at global route with the 30 um band; -20.8 ps on 94 with the 20 um band (open, not routed) | top route 3 and its 30 um band build |
 | Top shift timing | 0 | hold FF -22.9 ps on 6 scan inputs (open); APB output hold +3.742 ns at SS with the tester's strobe | top-constraints.cfg3, dqm.shift_check1 on dqm.signoff_1's database |
 | TX window at the top's pins, SS | within 70 ps of the falling edge | setup -3.0 to -4.2 ps through the lane views, every lane (open) | top route 3 |
 | Top routing, DRC, LVS | clean | detailed route stopped at 7,518 violations (open) | top route 3 |
@@ -84,13 +86,15 @@ weaknesses are known:
   has to be removed before the top can be routed.
 - The clock trunk is routed on M4 and M5, not on M6 and M7, because holding
   clock nets to M6 and M7 overflowed M6 over the queue manager's gated trees.
-  The tree stage's delay cells, judged on placement estimates, leave some
-  leaves 100 ps late at global route. The post-route clock stage takes them
-  out, but even then the skew reads 119.5 ps on the flow's estimates.
+  With the 20 um band the tree stage's delay cells, judged on placement
+  estimates, left some leaves 100 ps late at global route. The post-route
+  clock stage takes such cells out again. With the 30 um band the skew is
+  70.0 ps at SS at global route, and the routed figure is unknown.
 - Lockup latch 0, at the packer's cluster root, feeds the APB flops' scan
   inputs 220 um away. In functional mode that path is a clk_port to pclk
-  crossing timed at the nearest edges and misses setup by 34.0 ps at global
-  route, though it carries data only in shift.
+  crossing timed at the nearest edges. It missed setup by 34.0 ps at global
+  route with the 20 um band and passes with the 30 um band, though it
+  carries data only in shift and has no bound of its own.
 - The densest 10 um square east of the register file row is still 82% after
   the tree, because the builder puts three buffers under each 13-flop link
   clock gate at the same point.
