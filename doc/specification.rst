@@ -634,11 +634,15 @@ tap of another master.
 
 Under each partition, 3.24 um of rows hold the top's port buffers of its
 receive bits and rx_fclk, each within 0.25 um of the x of the partition pin
-above it. The credit-return group has no port buffer. Each tx_credit bit and
-tx_fclk leaves the partition on the layer and track of its top port, so a
-lane's bits and its forwarded clock run on equal straight wires of 4.3 um,
-and every pin sees the 4 fF load with which the partition's TX window is
-signed off.
+above it. The credit-return bits have no port buffer. Each tx_credit bit leaves the
+partition on the layer and track of its top port, on a straight wire of
+4.3 um, and sees the 4 fF load with which the partition's TX window is
+signed off. Each tx_fclk port is driven by one SLVT BUFx2 placed 1 um
+inside it. Read through the partition's timing views, which derate its
+whole clock path, the window at the top's pins had -4.2 ps of setup and
++27.3 ps of hold at SS at global route. The buffer delays the forwarded
+clock by about 15 ps, which gives +10.3 ps and +10.0 ps at SS and +27.0 ps
+and +30.2 ps at FF (run record "top route 3", section 6).
 
 The queue manager's 128 link clock gates each clock one queue entry, whose
 13 flops are spread bit by bit over the whole queue (about 54 x 35 um east of

@@ -23,6 +23,7 @@ top clock 1         dqm       global rt.   -33.3     -1,455     -4.2 (FF)    0  
 top floor 1         dqm       global rt.   --        --         --           0         --      --
 top route 3         dqm       detail rt.   -34.0     -391       -20.8 (FF)   0         7,518   5,540
 top band 30         dqm       global rt.   -4.2      -115       +6.6 (FF)    0         --      --
+top TX buffer       dqm       global rt.   0.0       0          -0.3 (FF)    0         --      --
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -51,7 +52,7 @@ global route, each corner in a session of its own, and its DRC figure is
 the router's count after its third pass, where it was stopped. Top band 30
 is the same netlist placed again in a scratch build with the 30 um band
 under the register file row, taken to global route; its record is section 6
-of top route 3's. Top clock 1 and top floor 1 are the
+of top route 3's. Top TX buffer adds a delay buffer on each tx_fclk port to it. Top clock 1 and top floor 1 are the
 rebuilt top's clock distribution and floorplan, placed on the final lane
 views and judged at global route with the flow's parasitics. Top clock 1
 reads its slack after the cluster taps were picked again, without a repair

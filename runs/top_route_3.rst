@@ -209,7 +209,25 @@ Hold buffers added         184         4
 =========================  ==========  ==========
 
 With the 30 um band, only the 40 ``tx_credit`` pins miss (-3.0 to -4.2 ps,
-the same in every lane, through the lane's views). The remaining overflow is horizontal, between x = 175 and
+the same in every lane, through the lane's views), while the same pins hold
+by +27.3 ps at SS. One SLVT BUFx2 at each ``tx_fclk`` port
+(``flow/dqm/resize.tcl``) was then added in the same scratch build, placed
+again and taken to global route. The TX window's worst slack is given in
+the following table.
+
+===========  ==================  ==================
+Corner       Without the buffer  With the buffer
+===========  ==================  ==================
+Setup, SS    -4.2 ps             +10.3 ps
+Hold, SS     +27.3 ps            +10.0 ps
+Setup, FF    +18.7 ps            +27.0 ps
+Hold, FF     +40.0 ps            +30.2 ps
+===========  ==================  ==================
+
+With the buffer the global route shows no setup miss at SS (worst 0.0 ps)
+and one hold miss at FF (-0.3 ps on a write merge scan input), with
+clk_port at 444.9 ps and 72.8 ps of skew at SS and 288.1 ps and 48.2 ps at
+FF. The buffer is taken into the flow for the next run. The remaining overflow is horizontal, between x = 175 and
 275 um, on the merge stage buses, the lanes' header buses and the register
 files' read data. The 30 um band is taken into the flow for the next run.
 It leaves 16.4 um for the packer north of the row, whose timing was not

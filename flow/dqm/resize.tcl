@@ -38,6 +38,19 @@ if {[llength $credit_buffers] > 0} {
 }
 puts "Credit return port buffers removed: [llength $credit_buffers]"
 
+# The TX window through the lane's views had 27 ps of hold and -4 ps of
+# setup at SS, because the views derate the lane's whole clock path. One
+# SLVT BUFx2 at each tx_fclk port delays the forwarded clock by about 15 ps
+# and centres the window at both corners.
+foreach bterm [$block getBTerms] {
+  if {![string match tx_fclk* [$bterm getName]]} continue
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set lane [regsub {^tx_fclk\[(\d+)\]$} [$bterm getName] {\1}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_SL \
+    -buffer_name tx_fclk_delay_$lane \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu + 1.0}]]
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------

@@ -61,10 +61,10 @@ another run says so.
 | Top clk_port insertion and skew, rebuilt top | 600 ps and 100 ps | 438.2 ps and 70.0 ps at SS, 302.0 ps and 63.6 ps at FF at global route with the 30 um band; 549.5 ps and 163.8 ps at SS with the 20 um band of top route 3 (open, not routed) | top route 3 and its 30 um band build, estimates |
 | Top clk_port insertion and skew, routed | 600 ps, 100 ps | 657.7 ps and 194.0 ps at SS (open) | own script on dqm.signoff_1's database |
 | rx_fclk insertion from the top pins | at most 150 ps | 190.9 to 199.1 ps at SS on the earlier lane build (open) | own script on dqm.signoff_1's database |
-| Top setup slack, SS | 0 | -4.2 ps at global route with the 30 um band, on the 40 tx_credit pins alone; -34.0 ps on 86 with the 20 um band; -93.8 ps on 395 routed (open) | top route 3 and its 30 um band build, dqm.signoff_1 |
-| Top hold slack, FF | 0 | func +6.6 ps at global route with the 30 um band; -20.8 ps on 94 with the 20 um band (open, not routed) | top route 3 and its 30 um band build |
+| Top setup slack, SS | 0 | 0.0 ps at global route with the 30 um band and the tx_fclk buffer, -4.2 ps on the 40 tx_credit pins without the buffer; -34.0 ps on 86 with the 20 um band; -93.8 ps on 395 routed (open) | top route 3 and its 30 um band build, dqm.signoff_1 |
+| Top hold slack, FF | 0 | func -0.3 ps on one scan input at global route with the 30 um band and the tx_fclk buffer (+6.6 ps without it); -20.8 ps on 94 with the 20 um band (open, not routed) | top route 3 and its 30 um band build |
 | Top shift timing | 0 | hold FF -22.9 ps on 6 scan inputs (open); APB output hold +3.742 ns at SS with the tester's strobe | top-constraints.cfg3, dqm.shift_check1 on dqm.signoff_1's database |
-| TX window at the top's pins, SS | within 70 ps of the falling edge | setup -3.0 to -4.2 ps through the lane views, every lane (open) | top route 3 |
+| TX window at the top's pins | within 70 ps of the falling edge | setup +10.3 ps and hold +10.0 ps at SS, +27.0 ps and +30.2 ps at FF at global route with a delay buffer on each tx_fclk port; -4.2 ps setup without it (open, not routed) | top route 3's 30 um band build |
 | Top routing, DRC, LVS | clean | detailed route stopped at 7,518 violations (open) | top route 3 |
 | Top IR drop | 1.5% | 1.68% VDD, 1.77% VSS routed (open); 0.44% and 0.42% on the new grid in the flow's analysis | dqm.signoff_1, "top floorplan, taps and power grid" |
 | Crossings and structure at the top | every crossing listed | every item passes | top-constraints.cfg4 on dqm.signoff_1's database |
@@ -102,9 +102,10 @@ weaknesses are known:
   routed top. The scaling applies to clock nets as well, so at global route
   the tree reads about 70 ps later than extracted and output ports read
   80 to 170 ps worse than sign-off.
-- The SS miss of the TX window at the top comes from the lane's timing
-  views, which derate the whole clock path while the top shares only 7 ps of
-  it. Flat timing is the real measure and has not been run on a new top.
+- The TX window at the top is read through the lane's timing views, which
+  derate the lane's whole clock path. A delay buffer on each tx_fclk port
+  centres the window as the views see it. Flat timing would give back the
+  common clock path and has not been run on a new top.
 - The lane ECO stage rebuilds every signal wire of the lane from its guides,
   because an incremental detailed route over the kept wires did not converge.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
