@@ -36,7 +36,8 @@ Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "top route 3" are the flow's own
 estimates at global route of the rebuilt top, and those of its 30 um band
 build come from the same netlist placed again with the band of commit
-763efe4 in a scratch build (sources of commit 9b9a198 to
+763efe4, and then with the tx_fclk buffer of commit 909730d, in a scratch
+build (sources of commit 9b9a198 to
 global route; the later commits change the lane's pin script, the view
 recipe and the flow scripts' procedures, each checked to give the same
 databases or views). Top sign-off figures are from run dqm.signoff_1 (flow
