@@ -31,7 +31,7 @@ TOP_LANE_GDS   := $(firstword $(wildcard $(TOP_LANE_VIEWS)/6_final.gds) \
                   build/dqm_lane/results/asap7/dqm_lane/base/6_final.gds)
 
 .PHONY: top_synth top_floorplan top_gpl top_place top_place_timing top_cts top_grt \
-        top_route top_final top_signoff top_force
+        top_droute top_route top_final top_signoff top_force
 
 top_synth:        $(TOP_RESULTS)/1_2_yosys.v
 top_floorplan:    $(TOP_RESULTS)/2_floorplan.odb
@@ -40,6 +40,7 @@ top_place:        $(TOP_RESULTS)/3_place.odb
 top_place_timing: $(TOP_REPORTS)/place_timing_slow.rpt
 top_cts:          $(TOP_RESULTS)/4_cts.odb
 top_grt:          $(TOP_RESULTS)/5_1_grt.odb
+top_droute:       $(TOP_RESULTS)/5_2_route_detailed.odb
 top_route:        $(TOP_RESULTS)/5_route.odb
 top_final:        $(TOP_RESULTS)/6_final.gds
 
@@ -64,7 +65,8 @@ TOP_INPUTS_cts       = $(TOP_STAMPS)/place.sum $(addprefix flow/dqm/,clock_prep.
                        flow/common/clock_cells.tcl \
                        $(wildcard $(addprefix flow/dqm/,clock_taps.tcl scan_order.tcl)) $(TOP_SDC)
 TOP_INPUTS_grt       = $(TOP_STAMPS)/cts.sum $(addprefix flow/dqm/,grt.tcl clock_grt.tcl clock_taps.tcl)
-TOP_INPUTS_route     = $(TOP_STAMPS)/grt.sum $(addprefix flow/dqm/,eco.tcl clock_eco.tcl clock_taps.tcl) \
+TOP_INPUTS_droute    = $(TOP_STAMPS)/grt.sum
+TOP_INPUTS_route     = $(TOP_STAMPS)/droute.sum $(addprefix flow/dqm/,eco.tcl clock_eco.tcl clock_taps.tcl) \
                        flow/common/eco.tcl \
                        constraints/dqm_shift.sdc
 TOP_INPUTS_final     = $(TOP_STAMPS)/route.sum $(TOP_LANE_GDS)
@@ -85,7 +87,8 @@ $(TOP_STAMPS)/%.sum: top_force
 	@mkdir -p $(@D)
 	@{ sha256sum $(TOP_INPUTS_$*); \
 	   awk -v stop='# $(TOP_SETTINGS_$*)' '$$0 == stop { exit } { print }' $(TOP_CONFIG); \
-	   echo "DONT_USE_CELLS=$(TOP_DONT_USE)"; } > $@.new
+	   echo "DONT_USE_CELLS=$(TOP_DONT_USE)"; \
+	   $(if $(TOP_ARGS_$*),echo "ARGS=$(TOP_ARGS_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP_STAMPS)/scan.sum:      $(TOP_RESULTS)/1_2_yosys.v
@@ -94,7 +97,8 @@ $(TOP_STAMPS)/gpl.sum:       $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_STAMPS)/place.sum:     $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_STAMPS)/cts.sum:       $(TOP_RESULTS)/3_place.odb
 $(TOP_STAMPS)/grt.sum:       $(TOP_RESULTS)/4_cts.odb
-$(TOP_STAMPS)/route.sum:     $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_STAMPS)/droute.sum:    $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_STAMPS)/route.sum:     $(TOP_RESULTS)/5_2_route_detailed.odb
 $(TOP_STAMPS)/final.sum:     $(TOP_RESULTS)/5_route.odb
 
 top_force:
@@ -146,11 +150,23 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) do-5_1_grt
 
+# The detailed router's own result is kept apart, because the clock ECO
+# rewrites the routed database and a change to an ECO script must not send
+# the top through the router again.
+# The router writes its markers after every pass, so that a route that does
+# not converge can be read early. Arguments given this way replace the
+# flow's own, so the seed and the pass limit are repeated here.
+TOP_ARGS_droute := -or_seed 7 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+
+$(TOP_RESULTS)/5_2_route_detailed.odb: $(TOP_STAMPS)/droute.sum
+	$(TOP_ORFS) DETAILED_ROUTE_ARGS='$(TOP_ARGS_droute)' do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
 # Each cluster root takes its tap from the routed timing at SS and FF. Hold
 # misses that the repair at global route left are then mended on the routed
 # database, from extracted parasitics, before the fill and the final report.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
-	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route_detailed.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) RUN_LOG_NAME_STEM=5_2_clock_eco run RUN_SCRIPT=flow/dqm/clock_eco.tcl
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=flow/dqm/eco.tcl

@@ -258,13 +258,13 @@ proc place_cluster_branches {block} {
 }
 
 # Nets below a cluster root that drive sink pins, each with its driver's
-# clock input, through buffers and clock gates.
-proc cluster_leaves {block cluster} {
+# clock input and the buffer and clock gate inputs on its way from the root.
+proc cluster_leaf_paths {block cluster} {
   set leaves {}
-  set queue [list [list [$block findNet clkroot_$cluster] ""]]
+  set queue [list [list [$block findNet clkroot_$cluster] {}]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net input
+    lassign $entry net path
     set pins {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -273,50 +273,77 @@ proc cluster_leaves {block cluster} {
       set pin_name [[$iterm getMTerm] getName]
       if {[string match DLL* $master_name]} continue
       if {[regexp {^BUF} $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend queue [list [[$inst findITerm Y] getNet] $iterm]
+        lappend queue [list [[$inst findITerm Y] getNet] [concat $path [list $iterm]]]
       } elseif {[string match ICG* $master_name] && $pin_name eq "CLK"} {
-        lappend queue [list [[$inst findITerm GCLK] getNet] $iterm]
+        lappend queue [list [[$inst findITerm GCLK] getNet] [concat $path [list $iterm]]]
       } elseif {$pin_name in {CLK wclk rclk}} {
         lappend pins [sta::find_pin "[$inst getName]/$pin_name"]
       }
     }
-    if {[llength $pins] && $input ne ""} {
-      lappend leaves [list $input $pins]
+    if {[llength $pins] && [llength $path]} {
+      lappend leaves [list [lindex $path end] $pins $path]
     }
   }
   return $leaves
 }
 
-# Puts BUFx2 delay cells ahead of every leaf driver that is early against
-# the cluster's late leaves, so that the leaves' mean arrivals at SS lie
-# within one cell of each other.
+proc cluster_leaves {block cluster} {
+  lmap leaf [cluster_leaf_paths $block $cluster] {lrange $leaf 0 1}
+}
+
+# Puts BUFx2 delay cells into the cluster so that the leaves' mean arrivals
+# at SS lie within one cell of each other. Each leaf needs a count of cells
+# against the cluster's late leaves. The delay that every leaf below a buffer
+# or clock gate needs goes once ahead of that input, highest first. One chain
+# per leaf buffer put about 750 cells among the link clock gates east of the
+# register file row.
 proc balance_cluster_leaves {block cluster step} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-  set leaves {}
-  foreach leaf [cluster_leaves $block $cluster] {
-    lassign $leaf input pins
-    lappend leaves [list $input [mean [lmap pin $pins {clock_arrival $pin slow max}]]]
+  set paths {}
+  set times {}
+  foreach leaf [cluster_leaf_paths $block $cluster] {
+    lassign $leaf input pins path
+    lappend paths $path
+    lappend times [mean [lmap pin $pins {clock_arrival $pin slow max}]]
   }
-  set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  set means [lsort -real $times]
   set target [lindex $means [expr {int(0.98 * ([llength $means] - 1))}]]
+  set need [lmap time $times {expr {max(0, int(round(($target - $time) / $step)))}}]
+  set wanted [expr [join [concat 0 $need] +]]
+
+  set depth_max [tcl::mathfunc::max 0 {*}[lmap path $paths {llength $path}]]
   set added 0
-  foreach leaf $leaves {
-    lassign $leaf input time
-    set count [expr {int(round(($target - $time) / $step))}]
-    if {$count <= 0} continue
-    set inst [$input getInst]
-    lassign [$inst getLocation] x y
-    set net [$input getNet]
-    for {set index 0} {$index < $count} {incr index} {
-      set name [format "clkdly_%s_%d" [string map {. _ \\ "" \[ _ \] _ \$ _} [$inst getName]] $index]
-      set net [clock_buffer_at $block $master $name $x $y $net]
+  set inputs 0
+  for {set depth 0} {$depth < $depth_max} {incr depth} {
+    set groups {}
+    set index 0
+    foreach path $paths {
+      if {$depth < [llength $path]} {
+        dict lappend groups [lindex $path $depth] $index
+      }
+      incr index
     }
-    $input disconnect
-    $input connect $net
-    incr added $count
+    dict for {node members} $groups {
+      set count [tcl::mathfunc::min {*}[lmap member $members {lindex $need $member}]]
+      if {$count <= 0} continue
+      set inst [$node getInst]
+      lassign [$inst getLocation] x y
+      set net [$node getNet]
+      for {set index 0} {$index < $count} {incr index} {
+        set name [format "clkdly_%s_%d" [string map {. _ \\ "" \[ _ \] _ \$ _} [$inst getName]] $index]
+        set net [clock_buffer_at $block $master $name $x $y $net]
+      }
+      $node disconnect
+      $node connect $net
+      foreach member $members {
+        lset need $member [expr {[lindex $need $member] - $count}]
+      }
+      incr added $count
+      incr inputs
+    }
   }
-  puts [format "Cluster %-7s %d leaves, means %.1f to %.1f ps, %d delay cells toward %.1f ps" \
-    $cluster [llength $leaves] [lindex $means 0] [lindex $means end] $added $target]
+  puts [format "Cluster %-7s %d leaves, means %.1f to %.1f ps, %d delay cells at %d inputs toward %.1f ps (%d leaf cells)" \
+    $cluster [llength $paths] [lindex $means 0] [lindex $means end] $added $inputs $target $wanted]
 }
 
 # ----------------------------------------------------------------------------
