@@ -615,6 +615,25 @@ for the packer between the row and the north edge. The remaining overflow
 lies on the horizontal layers between x = 175 and 275 um, on the merge
 stage buses, the lanes' header buses and the register files' read data.
 
+The top's global route reserves 25% of M2 to M5, which is the platform's
+share, and 10% of M6. The detailed router left most of its markers on M2 to
+M4, and the trunk runs along the band on M6 at double width. With 25% on M6
+as well, the trunk's west branch detoured and lanes 0 to 3 received
+clk_port 34 ps after lanes 4 to 7. The following table compares the three
+reserves at global route on the 30 um band (run record "top route 4"). The
+first two rows are on the tree with a delay chain ahead of each leaf, the
+last on the tree with shared chains (section 10.1). The first and last
+rows meet setup at SS in the functional mode after the stage's repair. The
+second was not timed in that mode.
+
+======================  ========  =====================  =====================
+Reserve, M2/M3/M4/M6    Overflow  Hold buffers at route  clk_port skew, SS/FF
+======================  ========  =====================  =====================
+20/25/10/10%            0         0                      72.8 / 48.2 ps
+25% on every layer      0         530                    130.0 / 101.7 ps
+25/25/25/10%            0         212                    96.9 / 78.5 ps
+======================  ========  =====================  =====================
+
 The ten macros form one row near the middle of the strip. The data
 buffer is four mirrored pairs whose pin edges face a shared channel, and the
 header store is one more pair beside it. The queue manager and the arbiter are
@@ -649,7 +668,11 @@ The queue manager's 128 link clock gates each clock one queue entry, whose
 the register file row). The gates are laid out as an even grid over that
 area, in the order of their flops' middles, and are held in place, because
 the tree builder otherwise moves every gate to the middle of its net, where
-the gates and their buffers filled 98% of one 10 um square.
+the gates and their buffers filled 98% of one 10 um square. Each link gate
+drives its flops through one BUFx12f at their middle, which the flow puts in
+ahead of the tree builder, and the builder leaves those nets alone. Its own
+trees put three BUFx12f under each gate, 384 in all among the link flops,
+where the detailed router of route 4 left 39% of its markers.
 
 10. Clock tree and power
 ========================
@@ -695,8 +718,13 @@ node, whose net runs to the cluster root. There a chain of twelve BUFx2
 gives twelve tap points, one cell apart, and a copy of the scan clock mux
 (``dqm_clock_mux``) takes one tap. Its output is the cluster root. The tree
 builder works only below the roots, with the cluster's clock gates on its
-first levels, and delay cells ahead of the early leaves bring every leaf's
-mean arrival within one cell of the cluster's late leaves.
+first levels. BUFx2 delay cells bring every leaf's mean arrival within one
+cell of the cluster's late leaves. The delay that every leaf below a buffer
+or clock gate needs stands once ahead of that input, so one chain serves a
+whole gated tree. With a chain ahead of each leaf buffer instead, the tree
+held 1,155 delay cells, 782 of them in the queue cluster, and the link
+clock gates' window east of the register file row was 72% full. Shared,
+the chains take 212 cells (run record "top route 4").
 
 ===========  ============================================  =====================  ======
 Cluster      Units                                         Trunk node             Sinks

@@ -302,8 +302,37 @@ foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
     }
   }
 }
+
+# A gate with up to 16 flops gets one BUFx12f at their middle instead of a
+# tree. The builder put a BUFx12f and two leaf BUFx12f under each 13-flop
+# link gate, and the 384 of them stood among the link flops, where the router
+# left 39% of its markers (run record "top route 4"). The gate alone drove
+# its flops at 133 ps of slew at SS.
+set direct 0
 foreach net [lsort -unique $gate_nets] {
-  lappend clock_nets [$net getName]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] > 16} {
+    lappend clock_nets [$net getName]
+    continue
+  }
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set gate [[$net getFirstOutput] getInst]
+  set name clkbuf_[string map {. _ \\ "" \[ _ \] _} [$gate getName]]
+  set leaf [clock_buffer_at $block $clock_buffer $name \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  incr direct
 }
+puts "Clock gates with one leaf buffer: $direct"
+
 set ::env(CTS_ARGS) [list {*}$::env(CTS_ARGS) -clk_nets [join $clock_nets " "]]
 puts "Tree builder nets: [llength $clock_nets]"
