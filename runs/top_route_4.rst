@@ -14,7 +14,8 @@ to come out identical. The top's placement and tree are those of the
 30 um band build of run record "top route 3" (same database checksums up to
 global route). The global route was then run with three reserves, and the
 tree stage once more with shared delay chains, before the detailed route
-of commit b80c16b started.
+of commit b80c16b started. The placed top is shown in
+``runs/pictures/dqm_placed.png`` (``make picture_top_placed``).
 
 2. Global route reserve
 =======================
@@ -116,6 +117,7 @@ Pass   Route 3              Route 4
 =====  ===================  ===================
 1      33,454 (49 min)      27,061 (37 min)
 2      8,509 (74 min)       5,724 (57 min)
+3      7,518 (69 min)       4,402 (47 min)
 =====  ===================  ===================
 
 The router now writes its markers after every pass. Those of the second
