@@ -609,9 +609,9 @@ rx_fclk from the top   190.9 to 199.1 ps at SS, limit 150 ps, on the earlier lan
                        (dqm.signoff_1)
 Top clk_port           657.7 ps insertion at SS, 194.0 ps skew at SS and 183.0 ps at FF
                        (dqm.signoff_1). The top rebuilt on the final lane views reads
-                       549.5 ps and 163.8 ps at SS at global route, 505.2 ps and 119.5 ps
-                       once the late leaves' delay cells are removed (run record "top
-                       route 3").
+                       475.0 ps and 96.9 ps at SS, 315.5 ps and 78.5 ps at FF at global
+                       route, and 452.1 ps and 76.7 ps at SS with one buffer under each
+                       link clock gate (run record "top route 4").
 Top setup              -93.8 ps at SS on 395 endpoints, -8.5 ps on 40 ``tx_credit`` outputs
                        (dqm.signoff_1)
 Top hold               -22.9 ps at FF on 31 scan inputs in func and on 6 in shift
@@ -619,8 +619,9 @@ Top hold               -22.9 ps at FF on 31 scan inputs in func and on 6 in shif
                        The shift budgets of section 7.2 have been read on that database
                        alone (dqm.shift_check1), not in a full sign-off run.
 Top routing            6,519 router violations after two passes, DRC markers and LVS shorts
-                       of the unfinished route (dqm.signoff_1). The rebuilt top's route was
-                       stopped after three passes with 7,518 (run record "top route 3").
+                       of the unfinished route (dqm.signoff_1). The rebuilt top's route
+                       stood at 108 after six passes and was cut in the seventh (run
+                       record "top route 4").
 Top electrical         Slew over 320 ps on 378 pins at SS, 90.2 ps clock slew at the lockup
                        latches at TT against 60 ps (dqm.signoff_1)
 Top IR drop            1.77% against 1.5% (dqm.signoff_1). The new grid reads 0.44% in the

@@ -24,7 +24,7 @@ top floor 1         dqm       global rt.   --        --         --           0  
 top route 3         dqm       detail rt.   -34.0     -391       -20.8 (FF)   0         7,518   5,540
 top band 30         dqm       global rt.   -4.2      -115       +6.6 (FF)    0         --      --
 top TX buffer       dqm       global rt.   0.0       0          -0.3 (FF)    0         --      --
-top route 4         dqm       detail rt.   0.0       0          +5.3 (FF)    0         4,402   5,372
+top route 4         dqm       detail rt.   0.0       0          +5.3 (FF)    0         108     5,372
 top link gates      dqm       global rt.   -9.7      -53        +6.9 (FF)    0         --      5,281
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
@@ -71,10 +71,8 @@ it.
 
 Top route 4 is the 30 um band build with the tx_fclk buffer, shared delay
 chains and a reserve of 25% on M2 to M5 and 10% on M6, timed at global
-route each corner in a session of its own. Its detailed route was still
-running when this table was written. Its DRC figure is the router's count
-after its last finished pass, given with the others in section 5 of its
-record. Top link gates is the same placement with one
+route each corner in a session of its own. Its detailed route was cut in
+its seventh pass, and its DRC figure is the router's count after the sixth. Top link gates is the same placement with one
 BUFx12f under each link clock gate in place of the tree builder's three,
 taken to global route in a scratch build; its record is section 6 of top
 route 4's.

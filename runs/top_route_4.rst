@@ -118,6 +118,9 @@ Pass   Route 3              Route 4
 1      33,454 (49 min)      27,061 (37 min)
 2      8,509 (74 min)       5,724 (57 min)
 3      7,518 (69 min)       4,402 (47 min)
+4      stopped              588 (46 min)
+5      --                   167 (33 min)
+6      --                   108 (27 min)
 =====  ===================  ===================
 
 The router now writes its markers after every pass. Those of the second
@@ -142,7 +145,9 @@ the register files' read data (244). The link flops of each of the 128
 queue entries are spread bit by bit over the whole queue, so each gate's
 net spans about 50 x 40 um, and the tree builder put a BUFx12f and two leaf
 BUFx12f under each gate. Those 384 buffers and their nets cross the same
-window 128 times over.
+window 128 times over. After the fourth pass 338 of the 588 markers were
+still in that window, and after the sixth 107 of the 108 (104 of them
+within x = 325 to 350 um, y = 130 to 150 um), on M2 to M4.
 
 6. Link clock gates
 ===================
@@ -191,3 +196,14 @@ and the figure on the routed top is not known.
                             1421.3   data arrival time
     15   13.7   19.5   28.6 1471.5 ^ clkbuf_4_14__f_clkroot_packer_regs/Y (BUFx12f_ASAP7_75t_SL)
                 20.5    2.2 1473.8 ^ u_flit_packer.queued_line[1][0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+7. Open
+=======
+
+The detailed route was cut in its seventh pass, at 103 violations
+part-way, so route 4 has no routed database. The router writes no database
+before it ends, so the passes are lost with it. The post-route clock stage,
+the hold ECO, the final stage and the sign-off run have not run on it. The
+next run starts from the present flow, whose tree differs from route 4's in
+the link gates' nets only (section 6). That change was judged at global
+route only, and its 12 setup misses on ``flit_ready`` are open.

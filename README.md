@@ -27,9 +27,11 @@ band under the register file row, a delay buffer on each tx_fclk port,
 shared delay chains in the clock clusters and a global route reserve of 25%
 on M2 to M5 (run record "top route 4", commit b80c16b). It routed globally
 without overflow, meeting setup at SS and hold at FF on the flow's
-estimates. Its detailed route improved on route 3's (4,402 violations after
-three passes against 7,518) but had not finished when this was written, so
-the revised top still has no routed database and no sign-off run. The flow
+estimates. Its detailed route came far nearer to the end than route 3's
+(108 violations after six passes, against 7,518 after three) but was cut in
+its seventh pass, so the revised top still has no routed database and no
+sign-off run. After the sixth pass 107 of the 108 markers lay among the
+queue manager's link flops and clock gates. The flow
 has since been changed once more, to drive each link clock gate's flops
 through one buffer (commit fc31701, judged at global route only). The only
 routed top and the only top sign-off run (dqm.signoff_1) come from the
@@ -71,7 +73,7 @@ bench.lane_bench3 (commit c7e6149). A row that names another run says so.
 | Top hold slack, FF | 0 | func +5.3 ps at global route, +6.9 ps with the link gate change (open, not routed) | top route 4, link gates |
 | Top shift timing | 0 | hold FF -22.9 ps on 6 scan inputs (open); APB output hold +3.742 ns at SS with the tester's strobe | top-constraints.cfg3, dqm.shift_check1 on dqm.signoff_1's database |
 | TX window at the top's pins | within 70 ps of the falling edge | setup +10.3 ps and hold +10.0 ps at SS, +27.0 ps and +30.2 ps at FF at global route with a delay buffer on each tx_fclk port; -4.2 ps setup without it (open, not routed) | top route 3's 30 um band build |
-| Top routing, DRC, LVS | clean | detailed route at 4,402 violations after three passes, not finished (open) | top route 4 |
+| Top routing, DRC, LVS | clean | detailed route at 108 violations after six passes, cut in the seventh (open) | top route 4 |
 | Top IR drop | 1.5% | 1.68% VDD, 1.77% VSS routed (open); 0.44% and 0.42% on the new grid in the flow's analysis | dqm.signoff_1, "top floorplan, taps and power grid" |
 | Crossings and structure at the top | every crossing listed | every item passes | top-constraints.cfg4 on dqm.signoff_1's database |
 | SLVT share | at most 32% | lane 11.2%, top 17.5% at global route | own script on the lane; cell names of top route 3's database |
@@ -84,10 +86,10 @@ weaknesses are known:
 
 - The top's detailed route has not yet been seen to converge. Route 3,
   whose global route reserved 10% of M4 and M6, stalled at 7,518 violations.
-  Route 4 reserves 25% of M2 to M5 and went 27,061, 5,724 and 4,402 in its
-  first three passes. After the second pass 39% of the markers lay among
-  the queue manager's link flops and clock gates, 20% in the band under the
-  register file row and 14% in the packer.
+  Route 4 reserves 25% of M2 to M5 and went 27,061, 5,724, 4,402, 588, 167
+  and 108 in its first six passes, and was cut in the seventh. After the
+  second pass 39% of the markers lay among the queue manager's link flops
+  and clock gates, and after the sixth all but one.
 - The clock trunk is routed within M4 to M7, not held to M6 and M7, because
   holding clock nets to M6 and M7 overflowed M6 over the queue manager's
   gated trees. With 25% reserved on M6 as well, the trunk's west branch
