@@ -5,8 +5,8 @@ erwinia-dqm run table
 Each flow run that decided something is listed in the following table, with
 the record that describes it. Slack is at the SS corner unless noted, and
 area is standard-cell area. A dash marks a figure that the stage does not
-give or that was not recorded. The hold figure of top route 5 is that of
-the shift mode, the worst of its modes.
+give or that was not recorded. The hold figures of top routes 5 and 7 are
+those of the shift mode, the worst of their modes.
 
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 Run                 Level     Stage        WNS (ps)  TNS (ps)   Hold (ps)    Overflow  DRC     Area um2
@@ -30,6 +30,7 @@ top link gates      dqm       global rt.   -9.7      -53        +6.9 (FF)    0  
 top route 5         dqm       sign-off     0.0       0          -142.1 (SS)  0         0       5,314
 top port buffers    dqm       global rt.   0.0       0          +9.5 (FF)    0         --      5,247
 top route 6         dqm       detail rt.   --        --         --           0         0       --
+top route 7         dqm       sign-off     -68.3     -209       -10.1 (FF)   0         0       5,289
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -115,3 +116,6 @@ The records are:
   of the routed top without its post-route stages (scratch run
   dqm.route5_noeco), the clock pin slew, the credit-return port buffers,
   the post-route stages and route 6's route.
+* top route 7: "Run record: top route 7, the first recorded top sign-off",
+  the post-route stages on route 6, sign-off run dqm.signoff_2, and what
+  the route of the whole top moved.

@@ -24,22 +24,18 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 The design is **not signed off**. The lane partition is closed by its own
 sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
-`runs/signoff.csv`). The top has been routed clean for the first time:
-route 5 (flow of commit fc31701, one buffer under each link clock gate,
-run record "top route 5") converged in eight detailed router passes and
-55 minutes. Judged by sign-off as routed, without its post-route stages
-(scratch run dqm.route5_noeco, not recorded), it passed routing, DRC, LVS,
-IR drop, levels, setup, power and every function check, and failed on
-hold (shift mode, up to -142.1 ps on one scan input), clock pin slew at TT
-(72.1 ps on two pins against 60), slew on the clock muxes' select nets and
-the missing buffers at the credit-return ports. The post-route ECO for the
-hold and slew items has run, but its route of the whole top carried a wide
-wire rule that the router could not finish and was stopped; the rule is
-out of the flow, and the clock pin slew is open. Route 6 (commit ffd47f0,
-with a buffer at every credit-return port) has routed clean as well
-(eight passes, 52 minutes, run record "top route 5", section 8); its
-post-route stages, final stage and sign-off run have not run. No top sign-off run is recorded yet; the only one on
-record in the documents before route 5 is dqm.signoff_1, of a previous flow.
+`runs/signoff.csv`). The top's first recorded sign-off run is
+dqm.signoff_2, of route 7 (the post-route stages of commit 44f687e on
+route 6's detailed route, run record "top route 7"). It passed 25 checks,
+routing, DRC, LVS, IR drop, power, equivalence, bench, coverage, mutants
+and levels among them. It failed on setup at SS (-68.3 ps on the write
+merge's grant paths) and shift hold at FF (-10.1 ps on four scan inputs),
+both of which moved in the ECO's route of the whole top after its rounds
+had met them, on clock pin slew at TT (79.8 ps at the packer's leaves),
+on slew over Liberty's limit on 20 pins at SS, and on the rtl check
+(1,879 registers unmatched and 57 differing between the routed netlist and
+the RTL, cause not found). The record check failed only on its stale
+pending row.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -50,8 +46,10 @@ marked "port buffers" come from the placement with the credit-return port
 buffers (commit 69668fc) built to global route in a scratch build at
 NUM_CORES 4. Figures marked "top route 4" are the flow's own estimates at
 global route on the sources of commit b80c16b. Bench figures are from
-bench.top_mut3 and bench.lane_bench3 (commit c7e6149). A row that names
-another run says so.
+bench.top_mut3 and bench.lane_bench3 (commit c7e6149). Figures marked
+"route 7" come from sign-off run dqm.signoff_2 (signoff 1.6d, -j 6,
+recorded) on the post-route stages of commit 44f687e at NUM_CORES 8. A row
+that names another run says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -69,34 +67,32 @@ another run says so.
 | clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
 | Top clk_port insertion and skew, routed | 600 ps and 100 ps | 425.3 ps and 84.1 ps at SS, 297.0 ps and 79.8 ps at FF over 31,612 sinks of lanes and top | route 5, own script on dqm.route5_noeco's extraction |
 | rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.5 ps at SS, 89.5 to 91.2 ps at FF in all eight lanes; capture skew 10.2 to 11.0 ps | route 5, own script on dqm.route5_noeco's extraction |
-| Top setup slack, SS | 0 | 0.0 ps (the lockup latches borrow), func and shift | route 5, dqm.route5_noeco |
-| Top hold slack | 0 | func -0.7 ps at FF on one scan input; shift -142.1 ps at SS, -125.0 ps at TT, -119.7 ps at FF on u_arbiter.returned_dat[1]/SI (open; the ECO for it has not finished a route) | route 5, dqm.route5_noeco |
+| Top setup slack, SS | 0 | -68.3 ps on 8 endpoints (write merge grant to `wr_line[132]`), func; shift +4.52 ns | route 7 |
+| Top hold slack | 0 | func +0.2 ps at FF; shift -10.1 ps at FF on 4 scan inputs (open) | route 7 |
 | TX window at the top's pins | within 70 ps of the falling edge | -25.7 to -16.0 ps at SS, -17.8 to -12.6 ps at FF (flat, all eight lanes); through the lane's views +10.3/+10.0 ps at SS at global route, +11.1/+5.7 ps with the credit-return port buffers | route 5, own script; port buffers |
-| Top clock pin slew at TT | 60 ps | 72.1 ps on two pins of one leaf net (open) | route 5, dqm.route5_noeco |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | up to 880 ps at SS on the clock muxes' select nets, 88 tx_credit ports unbuffered (open; both buffered in the flow since, not routed) | route 5, dqm.route5_noeco |
-| Top routing, DRC, LVS | clean | pass, pass, pass (the router's own count 0 after eight passes) | route 5, dqm.route5_noeco |
-| Top IR drop | 1.5% | 1.10% VDD, 1.05% VSS | route 5, dqm.route5_noeco |
+| Top clock pin slew at TT | 60 ps | 79.8 ps on 9 of 5,434 pins, the packer's leaves (open) | route 7 |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | slew over 320 ps on 20 pins at SS, up to 465 ps at `clkmux_queue/B2` (open); every port buffered | route 7 |
+| Top routing, DRC, LVS | clean | pass, pass, pass | route 7 |
+| Top IR drop | 1.5% | 1.071% VDD, 1.105% VSS | route 7 |
 | Crossings and structure at the top | every crossing listed | every item passes | route 5, dqm.route5_noeco |
 | SLVT share | at most 32% | lane 11.2%, top 16.0% of 39,221 cells | route 5, own script on its final database |
 | Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | route 5, `make check_scan_shift` on dqm.route5_noeco's netlists |
 | Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top not reached (dqm.route5_noeco, not recorded: failed on hold, clock pin slew at TT, slew on the clock mux select nets and the credit-return port buffers) | dqm_lane.signoff_4, route 5 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (25 checks pass; slack, clocks, electrical open, rtl failed) | dqm_lane.signoff_4, route 7 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
 
-- Route 5 is the only top that has routed clean, and it has no post-route
-  database: its ECO's route of the whole top carried a double width rule
-  on 13 clock leaf nets and stalled at 190 markers on the kit's
-  rectangle-only rule. Without that rule, the ECO's route of the whole top
-  (both rounds' buffers, then a new global route and a detailed route of
-  every net) has not run to the end, and its hold figures after routing
-  are not known.
-- The clock pin slew at TT is open (72.1 ps on two pins, about 13 leaf nets
-  within 15 ps of the 60 ps limit). The global router routes leaf clock
-  nets on the signal layers, and the longest leaves run 80 to 140 um on M2
-  and M3. A wide wire rule and a split of each slow leaf were tried and are
-  out of the flow (run record "top route 5", section 4).
+- The ECO ends with a route of the whole top from a new global route,
+  which moved setup by up to 68 ps and shift hold by up to 20 ps after
+  the ECO's rounds had met them (route 7). scan_clk reaches the cluster
+  muxes through repeaters on signal nets, whose new wires came out up to
+  19 ps slower.
+- The clock pin slew at TT is open (79.8 ps on route 7). The tree builder
+  leaves the leaf buffers of the packer's few ungated flops at its H-tree
+  points, 60 to 80 um from their flops. A wide wire rule and a split of
+  each slow leaf were tried and are out of the flow (run record "top
+  route 5", section 4).
 - The credit-return port buffers (commit 69668fc) were judged at global
   route only; the TX window through the lane's views then has +5.7 ps of
   hold at SS, the least margin of its four figures.
@@ -112,10 +108,16 @@ weaknesses are known:
   stand directly ahead of a leaf, since shared chains stand higher in the
   tree; it runs only when the routed skew is over 90 ps, which route 5's
   was not.
-- The post-route clock stage prints a worst setup slack of -652.6 ps with
-  the flow's constraints, in which scan_en is left free so that shift paths
-  are repaired. The paths behind it have not been read; sign-off, which
-  holds scan_en in each mode, met setup on the same route.
+- The post-route clock stage prints a worst setup slack of several
+  hundred ps with both corners loaded. The paths behind it are the
+  tx_credit outputs against tx_fclk, whose generated clocks take their
+  latency from both corners in one session (-203.5 ps on route 6's
+  clock stage database; alone at SS the worst is -7.6 ps, which the ECO
+  repairs).
+- The rtl check of route 7 failed (1,879 registers unmatched, 57
+  differing) where equiv proves the routed netlist equal to the
+  synthesized one and that synthesized netlist passed rtl on route 5. The
+  cause has not been found.
 - The top's wire estimates are scaled to sign-off's extraction of the old
   routed top. The scaling applies to clock nets as well, so at global route
   the tree's insertion reads 452.1 ps at SS at global route on route 5
