@@ -752,16 +752,20 @@ the earliest ungated leaf within 60 um of its pins. The scan lockup latches
 of each root are clocked by one BUFx4 beside the root's mux.
 
 The global router gives the nets that drive register clock pins the signal
-layers, not the clock layers. Where such a leaf net runs far on M2 and M3,
-the wire alone slows the edge at its last pins past the 60 ps that sign-off
-allows at TT (72.5 ps on the apb cluster's leaf that reaches a flop 80 um
-from its buffer). Two cures were tried on route 5 and neither is in the
-flow: a rule of double width on the slow leaves after routing, whose route
-stalled at 190 markers because the kit allows only rectangles on M2 to M7,
-and each slow leaf split between two drivers side by side at global route,
-which raised the skew at SS from 71.2 to 132.3 ps. The post-route stage
-reports the slowest clock pin of every leaf net, and the slew is open (run
-record "top route 5").
+layers, not the clock layers, so a leaf net's wire lies mostly on M2 and
+M3, and sign-off allows 60 ps of slew at a clock pin at TT. The tree
+builder ends its H-tree on the packer's few ungated flops with leaf buffers
+at the H-tree points, 60 to 80 um from their flops, and its sink clustering
+gives a few single flops to leaves up to 90 um away. On route 6 one such
+leaf read 90.4 ps at TT while every other leaf net stayed under 54 ps. The
+post-route clock stage therefore moves each leaf buffer that stands more
+than 15 um from the middle of its sinks to that middle, and moves a sink
+that is more than 30 um from its leaf buffer to the nearest leaf under the
+same clock gate or cluster root if that leaf is at least 15 um nearer. The
+long wire then drives one buffer input instead of the flops' clock pins.
+A rule of double width on the slow leaves and a split of each slow leaf at
+global route were tried on route 5 and are not in the flow (run record
+"top route 5").
 
 After the clock stage the ECO mends slew and hold on the routed top from
 its extraction, in two sessions, because the two modes' port budgets count
@@ -774,6 +778,15 @@ removed, the global route is made again and the detailed router lays every
 net from it with the detailed route stage's arguments. The detailed router
 did not converge over kept wires (route 5's clock stage went from 11,401 to
 14,463 markers in four passes with 24 nets changed).
+
+The route of the whole top moves timing again. On route 7 it left setup at
+SS at -68.3 ps on the write grant's paths, shift hold at FF at -10.1 ps and
+20 pins over the slew limit, all met before it. A last ECO stage repairs
+slew, setup at SS and hold in both modes on that route's extraction, in
+the same two sessions, and routes only the nets whose pins changed, over
+the kept wires. No session that routes or writes the database reads an
+extraction into itself, because the extraction drops the router's patch
+shapes, which the router then takes for violations of the kept wires.
 
 Each lane's rx_fclk tree is local and drives the capture flops and the FIFO
 write sides, about 1,700 flops (80 capture flops, 1,600 FIFO bits and the

@@ -69,7 +69,9 @@ TOP_INPUTS_droute    = $(TOP_STAMPS)/grt.sum flow/dqm/droute_passes.tcl
 TOP_INPUTS_route     = $(TOP_STAMPS)/droute.sum $(addprefix flow/dqm/,eco.tcl eco_route.tcl clock_eco.tcl clock_taps.tcl clock_leaves.tcl) \
                        flow/common/eco.tcl \
                        constraints/dqm_shift.sdc
-TOP_INPUTS_final     = $(TOP_STAMPS)/route.sum $(TOP_LANE_GDS)
+TOP_INPUTS_eco_last  = $(TOP_STAMPS)/route.sum $(addprefix flow/dqm/,eco_last.tcl eco_route.tcl) \
+                       flow/common/eco.tcl $(TOP_SDC) constraints/dqm_shift.sdc
+TOP_INPUTS_final     = $(TOP_STAMPS)/eco_last.sum $(TOP_LANE_GDS)
 
 TOP_LANE_ROUTED_NETLIST = $(patsubst %.gds,%.v,$(TOP_LANE_GDS))
 
@@ -99,6 +101,7 @@ $(TOP_STAMPS)/cts.sum:       $(TOP_RESULTS)/3_place.odb
 $(TOP_STAMPS)/grt.sum:       $(TOP_RESULTS)/4_cts.odb
 $(TOP_STAMPS)/droute.sum:    $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_STAMPS)/route.sum:     $(TOP_RESULTS)/5_2_route_detailed.odb
+$(TOP_STAMPS)/eco_last.sum:  $(TOP_RESULTS)/5_4_eco.odb
 $(TOP_STAMPS)/final.sum:     $(TOP_RESULTS)/5_route.odb
 
 top_force:
@@ -189,18 +192,27 @@ top_droute_resume: $(TOP_STAMPS)/droute.sum
 	  RUN_LOG_NAME_STEM=5_2_route_resume run RUN_SCRIPT=flow/dqm/droute_resume.tcl
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_detailed.odb
 
-# The clock stage reads the routed clock and gives slow leaf nets a wide
-# rule (and moves a cluster's tap if the routed skew needs it). Slew and
+# The clock stage reads the routed clock, moves leaf buffers that stand far
+# from their flops (and a cluster's tap if the routed skew needs it). Slew and
 # hold misses in both modes are then mended on the routed database, from
 # extracted parasitics, and the ECO routes the whole top again from a new
 # global route with the detailed route stage's arguments.
 TOP_ARGS_route := $(TOP_ARGS_droute)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/route.sum
 	cp $(TOP_RESULTS)/5_2_route_detailed.odb $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) RUN_LOG_NAME_STEM=5_2_clock_eco run RUN_SCRIPT=flow/dqm/clock_eco.tcl
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS) TOP_DROUTE_ARGS='$(TOP_ARGS_route)' RUN_LOG_NAME_STEM=5_4_eco run RUN_SCRIPT=flow/dqm/eco.tcl
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# The route of the whole top that ends the ECO moves shift hold by some
+# picoseconds again. The last misses are repaired on the routed database,
+# and only their nets are routed, over the kept wires.
+TOP_ARGS_eco_last := $(TOP_ARGS_droute)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_last.sum
+	$(TOP_ORFS) TOP_DROUTE_ARGS='$(TOP_ARGS_eco_last)' RUN_LOG_NAME_STEM=5_5_eco_last run RUN_SCRIPT=flow/dqm/eco_last.tcl
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

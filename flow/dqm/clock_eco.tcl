@@ -92,11 +92,30 @@ proc trim_late_leaves {block} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow leaf nets
+# Leaf buffers
 # ----------------------------------------------------------------------------
-# The routed clock pin slew is reported here; its cure is open
-# (clock_leaves.tcl).
+# Moved buffers and their neighbours are legalized here. The nets of every
+# cell that moved lose their wires, which no longer reach the pins, and
+# every wire is laid again by the ECO's route of the whole top.
 report_clock_pin_slews [clock_pin_slews $block] 50.0 "Clock pin slew after routing"
+set changed [lmap net [place_leaf_buffers $block] {$net getName}]
+if {[llength $changed]} {
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  check_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getLocation] eq [dict get $locations [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -121,19 +140,24 @@ proc routed_skews {file} {
 }
 
 set skews [routed_skews $::env(REPORTS_DIR)/clock_route_first.rpt]
-set changed {}
 if {[tcl::mathfunc::max {*}[dict values $skews]] > 90.0} {
-  set changed [trim_late_leaves $block]
-  lappend changed {*}[pick_cluster_taps $block {slow fast}]
-  foreach net $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  read_extraction $spef
+  lappend changed {*}[lmap net [trim_late_leaves $block] {$net getName}]
+  lappend changed {*}[lmap net [pick_cluster_taps $block {slow fast}] {$net getName}]
 } else {
   puts "Routed skew [dict get $skews slow] ps at SS, [dict get $skews fast] ps at FF: taps kept"
+}
+
+# A delay cell's output net that the trim removed is gone by now, so the
+# changed nets are found again by name.
+set changed [lsort -unique $changed]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $changed]} {
+  read_extraction $spef
 }
 puts "Clock nets changed: [llength $changed]"
 
