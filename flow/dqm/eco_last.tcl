@@ -129,10 +129,15 @@ if {$step eq "func"} {
 }
 repair_timing -hold -hold_margin $margin -verbose
 report_changes "last $step" $cells_before $block
+set locations {}
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 place_changed_cells $block $cells_before
 
-# Only the nets whose pins changed, and those of resized cells, whose pins
-# moved, lose their wires.
+# Only the nets whose pins changed, and those of moved or resized cells,
+# lose their wires. A swap of threshold voltage keeps the layout of the
+# cell, so its nets keep theirs unless the cell moved.
 set changed {}
 dict for {name pins} [net_pins $block] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
@@ -141,7 +146,10 @@ dict for {name pins} [net_pins $block] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] eq [[$inst getMaster] getName]} continue
+  if {![dict exists $cells_before $name]} continue
+  set before [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $cells_before $name] ""]
+  set after  [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+  if {$before eq $after && [dict get $locations $name] eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
