@@ -118,13 +118,15 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The clock muxes' select nets are constant in both modes, and repair_design
-# leaves constant nets alone, so the case analysis on test_mode is lifted
-# for it, as in the ECO stage.
+# The clock muxes' select nets and the scan enable tree are constant in
+# both modes, and repair_design leaves constant nets alone, so the case
+# analysis on test_mode and scan_en is lifted for it. Sign-off reads their
+# slew all the same: on route 8 the route of the whole top left 22 scan
+# enable pins at up to 346 ps at SS.
 if {$step eq "func"} {
-  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -verbose
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -verbose
 }
 repair_timing -hold -hold_margin $margin -verbose
