@@ -605,20 +605,24 @@ the current list.
 =====================  ========================================================================
 Item                   Figure
 =====================  ========================================================================
-Top hold               Shift -142.1 ps at SS, -125.0 ps at TT, -119.7 ps at FF on one scan
-                       input, func -0.7 ps at FF, on route 5's detailed route without the
-                       post-route stages (scratch sign-off run dqm.route5_noeco, run record
-                       "top route 5"). The ECO that repairs them has not finished a route.
-Clock pin slew         72.1 ps at TT on two pins of one leaf net, limit 60 ps, and about 13
-                       leaf nets within 15 ps of it (dqm.route5_noeco)
-Top electrical         Slew up to 880 ps at SS on the clock muxes' select nets, no buffer at
-                       88 switching ``tx_credit`` ports (dqm.route5_noeco). The flow now
-                       buffers both, not yet routed.
+Clock pin slew         64.1 ps at TT on four pins of link clock gate 28's leaf, limit 60 ps
+                       (run dqm.signoff_3, route 8)
+Top electrical         Slew up to 345.8 ps at SS on 21 scan enable pins, limit 320 ps
+                       (dqm.signoff_3). The last ECO stage repairs the scan enable tree
+                       since commit 6afda8d.
+Top DRC                Two markers of M6.W.3 on a 0.208 um piece of the clock trunk's
+                       double-width M6 wire above lane 0 (dqm.signoff_3)
+rtl check              Listed as a fault of the sign-off command: it finds registers
+                       differing from the RTL in a netlist that it proves equal to the
+                       synthesized one (dqm.signoff_3, run record "top route 8")
 Power                  Measured in func at TT only
 =====================  ========================================================================
 
-Route 5 passed routing, DRC, LVS, IR drop (1.10% on VDD, 1.05% on VSS),
-levels and setup in run dqm.route5_noeco. Its clk_port insertion over the
-lanes and the top, on that run's extraction, is 425.3 ps at SS and
-297.0 ps at FF with 84.1 ps and 79.8 ps of skew, and the rx_fclk insertion
-from the top's pins 137.0 to 137.5 ps at SS and 89.5 to 91.2 ps at FF.
+Route 8 meets every setup and hold item in both modes at SS, TT and FF,
+and passes routing, LVS, IR drop (1.071% on VDD, 1.109% on VSS) and levels
+in run dqm.signoff_3. Its clk_port insertion over the lanes and the top,
+on that run's extraction, is 436.3 ps at SS and 301.1 ps at FF with
+92.2 ps and 83.3 ps of skew, the rx_fclk insertion from the top's pins
+137.0 to 137.5 ps at SS and 89.6 to 90.9 ps at FF, and the TX window at
+the top's pins -28.3 to -18.8 ps at SS and -18.5 to -13.1 ps at FF from
+the falling edge of tx_fclk.

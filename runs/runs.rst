@@ -5,8 +5,8 @@ erwinia-dqm run table
 Each flow run that decided something is listed in the following table, with
 the record that describes it. Slack is at the SS corner unless noted, and
 area is standard-cell area. A dash marks a figure that the stage does not
-give or that was not recorded. The hold figures of top routes 5 and 7 are
-those of the shift mode, the worst of their modes.
+give or that was not recorded. The hold figures of top routes 5, 7 and 8
+are those of the shift mode, the worst of their modes.
 
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 Run                 Level     Stage        WNS (ps)  TNS (ps)   Hold (ps)    Overflow  DRC     Area um2
@@ -31,6 +31,7 @@ top route 5         dqm       sign-off     0.0       0          -142.1 (SS)  0  
 top port buffers    dqm       global rt.   0.0       0          +9.5 (FF)    0         --      5,247
 top route 6         dqm       detail rt.   --        --         --           0         0       --
 top route 7         dqm       sign-off     -68.3     -209       -10.1 (FF)   0         0       5,289
+top route 8         dqm       sign-off     0.0       0          +10.1 (FF)   0         2       5,294
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -119,3 +120,6 @@ The records are:
 * top route 7: "Run record: top route 7, the first recorded top sign-off",
   the post-route stages on route 6, sign-off run dqm.signoff_2, and what
   the route of the whole top moved.
+* top route 8: "Run record: top route 8, leaf buffers and the last ECO",
+  the leaf buffers moved to their flops, the last ECO stage over kept
+  wires, sign-off run dqm.signoff_3 and the own scripts on it.

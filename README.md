@@ -11,10 +11,9 @@ corner, as a top level `dqm` and eight copies of one hardened lane partition
 
 ![Routed top level, coloured by unit](runs/pictures/dqm_routed.png)
 
-The picture shows the routed top of route 5 (455.6 x 184.8 um), drawn by
-`scripts/layout_picture.py` from the database that run dqm.route5_noeco
-judged: the eight lane
-partitions along the south edge (light blue), the row of ten register files
+The picture shows the routed top of route 8 (455.6 x 184.8 um), drawn by
+`scripts/layout_picture.py` (`make picture_top_routed`) from the database
+that run dqm.signoff_3 judged: the eight lane partitions along the south edge (light blue), the row of ten register files
 (grey), the write merge between them (green), the queue manager (red), the
 flit packer under the north edge (blue), the arbiter (orange) and the APB
 registers on the west edge (purple). The routed lane alone is shown in
@@ -24,18 +23,20 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 The design is **not signed off**. The lane partition is closed by its own
 sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
-`runs/signoff.csv`). The top's first recorded sign-off run is
-dqm.signoff_2, of route 7 (the post-route stages of commit 44f687e on
-route 6's detailed route, run record "top route 7"). It passed 25 checks,
-routing, DRC, LVS, IR drop, power, equivalence, bench, coverage, mutants
-and levels among them. It failed on setup at SS (-68.3 ps on the write
-merge's grant paths) and shift hold at FF (-10.1 ps on four scan inputs),
-both of which moved in the ECO's route of the whole top after its rounds
-had met them, on clock pin slew at TT (79.8 ps at the packer's leaves),
-on slew over Liberty's limit on 20 pins at SS, and on the rtl check
-(1,879 registers unmatched and 57 differing between the routed netlist and
-the RTL, cause not found). The record check failed only on its stale
-pending row.
+`runs/signoff.csv`). The top's latest recorded sign-off run is
+dqm.signoff_3, of route 8 (run record "top route 8"): the post-route
+stages of commits bcd1ba1 and 083dfb6 on route 6's detailed route, with
+leaf buffers moved to their flops and a last ECO stage that repairs the
+routed top and routes only what it changed. Every setup and hold item
+meets in both modes at SS, TT and FF, and routing, LVS, IR drop, power,
+equivalence with the synthesized netlist, bench, coverage, mutants, gate
+simulation, crossings and levels pass. Four items stay open: clock pin
+slew at TT (64.1 ps against 60 on four pins of one link clock gate's
+leaf), slew at SS on 21 scan enable pins (up to 345.8 ps against 320, the
+last ECO stage repairs them since commit 6afda8d), two DRC markers
+of M6.W.3 on a short piece of the clock trunk's double-width wire, and the
+rtl check, which is listed as a fault of the command (the weaknesses
+listed below and `signoff/pending`). Every own script passes on route 8.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -48,8 +49,11 @@ NUM_CORES 4. Figures marked "top route 4" are the flow's own estimates at
 global route on the sources of commit b80c16b. Bench figures are from
 bench.top_mut3 and bench.lane_bench3 (commit c7e6149). Figures marked
 "route 7" come from sign-off run dqm.signoff_2 (signoff 1.6d, -j 6,
-recorded) on the post-route stages of commit 44f687e at NUM_CORES 8. A row
-that names another run says so.
+recorded) on the post-route stages of commit 44f687e at NUM_CORES 8.
+Figures marked "route 8" come from sign-off run dqm.signoff_3 (signoff
+1.6d, -j 6, recorded) on the post-route stages of commits bcd1ba1 and
+083dfb6 at NUM_CORES 8, and from the project's own scripts on that run's
+extraction. A row that names another run says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -65,34 +69,37 @@ that names another run says so.
 | TX pin window, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | dqm_lane.signoff_4, own script |
 | rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | dqm_lane.signoff_4, own script |
 | clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
-| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 425.3 ps and 84.1 ps at SS, 297.0 ps and 79.8 ps at FF over 31,612 sinks of lanes and top | route 5, own script on dqm.route5_noeco's extraction |
-| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.5 ps at SS, 89.5 to 91.2 ps at FF in all eight lanes; capture skew 10.2 to 11.0 ps | route 5, own script on dqm.route5_noeco's extraction |
-| Top setup slack, SS | 0 | -68.3 ps on 8 endpoints (write merge grant to `wr_line[132]`), func; shift +4.52 ns | route 7 |
-| Top hold slack | 0 | func +0.2 ps at FF; shift -10.1 ps at FF on 4 scan inputs (open) | route 7 |
-| TX window at the top's pins | within 70 ps of the falling edge | -25.7 to -16.0 ps at SS, -17.8 to -12.6 ps at FF (flat, all eight lanes); through the lane's views +10.3/+10.0 ps at SS at global route, +11.1/+5.7 ps with the credit-return port buffers | route 5, own script; port buffers |
-| Top clock pin slew at TT | 60 ps | 79.8 ps on 9 of 5,434 pins, the packer's leaves (open) | route 7 |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | slew over 320 ps on 20 pins at SS, up to 465 ps at `clkmux_queue/B2` (open); every port buffered | route 7 |
-| Top routing, DRC, LVS | clean | pass, pass, pass | route 7 |
-| Top IR drop | 1.5% | 1.071% VDD, 1.105% VSS | route 7 |
-| Crossings and structure at the top | every crossing listed | every item passes | route 5, dqm.route5_noeco |
-| SLVT share | at most 32% | lane 11.2%, top 16.0% of 39,221 cells | route 5, own script on its final database |
-| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | route 5, `make check_scan_shift` on dqm.route5_noeco's netlists |
+| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 436.3 ps and 92.2 ps at SS, 301.1 ps and 83.3 ps at FF over 31,612 sinks of lanes and top | route 8, own script |
+| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.5 ps at SS, 89.6 to 90.9 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | route 8, own script |
+| Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), +4.54 ns shift; every corner met | route 8 |
+| Top hold slack | 0 | +10.1 ps at FF in both modes, +8.2 ps func at SS | route 8 |
+| TX window at the top's pins | within 70 ps of the falling edge | -28.3 to -18.8 ps at SS, -18.5 to -13.1 ps at FF (flat, all eight lanes) | route 8, own script |
+| Top clock pin slew at TT | 60 ps | 64.1 ps on 4 of 5,434 pins, link clock gate 28's leaf (open) | route 8 |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | slew over 320 ps on 21 scan enable pins at SS, up to 345.8 ps (open); every port buffered | route 8 |
+| Top routing, DRC, LVS | clean | pass; 2 markers of M6.W.3 on the clock trunk (open); pass | route 8 |
+| Top IR drop | 1.5% | 1.071% VDD, 1.109% VSS | route 8 |
+| Crossings and structure at the top | every crossing listed | every item passes | route 8 |
+| SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,000 cells | route 8, own script |
+| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | route 8, `make check_scan_shift` |
 | Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (25 checks pass; slack, clocks, electrical open, rtl failed) | dqm_lane.signoff_4, route 7 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (24 checks pass; clocks, electrical, drc and rtl open) | dqm_lane.signoff_4, route 8 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
 
-- The ECO ends with a route of the whole top from a new global route,
-  which moved setup by up to 68 ps and shift hold by up to 20 ps after
-  the ECO's rounds had met them (route 7). scan_clk reaches the cluster
-  muxes through repeaters on signal nets, whose new wires came out up to
-  19 ps slower.
-- The clock pin slew at TT is open (79.8 ps on route 7). The tree builder
-  leaves the leaf buffers of the packer's few ungated flops at its H-tree
-  points, 60 to 80 um from their flops. A wide wire rule and a split of
-  each slow leaf were tried and are out of the flow (run record "top
-  route 5", section 4).
+- The ECO's rounds still end with a route of the whole top from a new
+  global route, which moved setup by up to 68 ps and shift hold by up to
+  20 ps after the rounds had met them (route 7), and which also laid the
+  clock trunk's piece that DRC flags on route 8. The last ECO stage
+  repairs what that route moves, over the kept wires.
+- The clock pin slew at TT is open on one link clock gate's leaf (64.1 ps
+  on route 8). A single BUFx12f drives each link gate's 13 flops, which
+  placement spreads over 30 to 40 um. The packer's leaves, which stood at
+  the tree builder's H-tree points, are cured by the post-route clock
+  stage. A wide wire rule and a split of each slow leaf at global route
+  were tried and are out of the flow (run record "top route 5").
+- clk_port skew over lanes and top is 92.2 ps at SS on route 8, within the
+  requirement's 100 ps but over the specification's 80 ps target.
 - The credit-return port buffers (commit 69668fc) were judged at global
   route only; the TX window through the lane's views then has +5.7 ps of
   hold at SS, the least margin of its four figures.
@@ -114,17 +121,23 @@ weaknesses are known:
   latency from both corners in one session (-203.5 ps on route 6's
   clock stage database; alone at SS the worst is -7.6 ps, which the ECO
   repairs).
-- The rtl check of route 7 failed (1,879 registers unmatched, 57
-  differing) where equiv proves the routed netlist equal to the
-  synthesized one and that synthesized netlist passed rtl on route 5. The
-  cause has not been found.
+- The rtl check is listed as a fault of the command (`tool:` in
+  `signoff/pending`). It finds 1,872 registers differing between the routed
+  netlists of routes 7 and 8 and the RTL, while the same command proves
+  each of those netlists equal to the synthesized netlist, and passes
+  route 5's routed netlist, with the same 5,421 register names, against
+  the RTL (runs dqm.rtl_r7b and dqm.rtl_r5b). No own check stands in for
+  it; the gate-level bench runs on the routed netlist pass.
 - The top's wire estimates are scaled to sign-off's extraction of the old
   routed top. The scaling applies to clock nets as well, so at global route
   the tree's insertion reads 452.1 ps at SS at global route on route 5
   and 418.3 ps on its extraction.
-- The detailed router does not converge over kept wires, at either level:
-  the lane's ECO and the top's ECO rebuild every signal wire from a global
-  route.
+- The ECO's rounds rebuild every signal wire from a global route. The last
+  ECO stage routes over kept wires and converged (508, 115, 108, 0 markers
+  on route 8) once its routing session no longer extracted the database
+  itself. The earlier attempts over kept wires that did not converge ran
+  in sessions that had extracted the database, which drops the router's
+  patch shapes.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
   only in test mode with a tile clock running.
 
