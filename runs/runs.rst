@@ -32,6 +32,7 @@ top port buffers    dqm       global rt.   0.0       0          +9.5 (FF)    0  
 top route 6         dqm       detail rt.   --        --         --           0         0       --
 top route 7         dqm       sign-off     -68.3     -209       -10.1 (FF)   0         0       5,289
 top route 8         dqm       sign-off     0.0       0          +10.1 (FF)   0         2       5,294
+top route 8, ECO 2  dqm       sign-off     0.0       0          +10.1 (FF)   0         2       5,295
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -120,6 +121,7 @@ The records are:
 * top route 7: "Run record: top route 7, the first recorded top sign-off",
   the post-route stages on route 6, sign-off run dqm.signoff_2, and what
   the route of the whole top moved.
-* top route 8: "Run record: top route 8, leaf buffers and the last ECO",
+* top route 8 and top route 8, ECO 2: "Run record: top route 8, leaf buffers and the last ECO",
   the leaf buffers moved to their flops, the last ECO stage over kept
-  wires, sign-off run dqm.signoff_3 and the own scripts on it.
+  wires, sign-off runs dqm.signoff_3 and dqm.signoff_4 and the own
+  scripts.

@@ -11,7 +11,8 @@ of the repository: the clock stage with the leaf buffer rule, the ECO
 rounds and the route of the whole top, and then, with the change of
 commit 083dfb6, the last ECO stage and the final stage. Sign-off judged it
 in run dqm.signoff_3 (signoff 1.6d, ``-j 6``, with the lane report of
-dqm_lane.signoff_4, ``--record``).
+dqm_lane.signoff_4, ``--record``), and again after the change of section 6
+in run dqm.signoff_4.
 
 2. Clock stage
 ==============
@@ -105,8 +106,8 @@ exactly. The other items that stay open are these.
   equiv proves each of them equal to the one synthesized netlist.
 
 The project's own scripts on dqm.signoff_3's extraction (scratch copy of
-route 8's build, NUM_CORES 2) passed every item, as the following table
-shows.
+route 8's build, NUM_CORES 2) passed every item but one, as the following
+table shows.
 
 =====================================  ======================  ======================
 Item                                   SS                      FF
@@ -117,7 +118,16 @@ Capture skew, eight lanes              10.3 to 10.5 ps         10.7 to 11.0 ps
 rx_fclk insertion from the top pins    137.0 to 137.5 ps       89.6 to 90.9 ps
 TX window from the falling edge        -28.3 to -18.8 ps       -18.5 to -13.1 ps
 Flat setup and hold, func              0.0 ps, +9.2 ps         0.0 ps, +6.4 ps
+Flat hold, shift                       +6.3 ps                 -107.7 ps (fail)
 =====================================  ======================  ======================
+
+The flat shift hold at FF fails on removal checks at the lanes' rx_fclk
+reset synchronizers (``u_lane4.u_rx_reset_sync.stage_q[1]/RESETN``, 2,561 ps
+in all), launched by the top's ``rst_n`` flop on scan_clk. One BUFx6f
+drives the scan_clk pins of all eight lanes, and 361 ps pass between it
+and lane 4's first clock buffer, so the lanes' rx trees in shift run late
+against the top's. Sign-off, which times each lane through its views,
+does not see these paths.
 
 The scan shift simulation moved every bit through all eight chains (5,703
 or 5,704 bits each) and the lane's chain, and the SLVT share is 16.2% of
@@ -127,5 +137,11 @@ the top's 39,000 cells.
 ======================
 
 The last ECO stage lifts the case analysis on scan_en as well as on
-test_mode for its slew repair (commit 6afda8d). It is rerun on route 8's
-ECO database, and sign-off has not judged that result yet.
+test_mode for its slew repair (commit 6afda8d). Rerun on route 8's ECO
+database, its functional round buffered five nets, two of them the scan
+enable tree with BUFx16f, and its incremental route went 541, 116, 108
+and 0 markers. Sign-off run dqm.signoff_4 (``-j 8``, ``--record``) then
+found no pin over the slew limit (worst 316.2 ps at SS) and every slack
+item met, with the same clock pin slew (64.1 ps), the same two DRC
+markers and the same rtl points. Its electrical check failed only on the
+pending row that nothing failed under any more.

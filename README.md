@@ -24,19 +24,22 @@ registers on the west edge (purple). The routed lane alone is shown in
 The design is **not signed off**. The lane partition is closed by its own
 sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
 `runs/signoff.csv`). The top's latest recorded sign-off run is
-dqm.signoff_3, of route 8 (run record "top route 8"): the post-route
-stages of commits bcd1ba1 and 083dfb6 on route 6's detailed route, with
+dqm.signoff_4, of route 8 (run record "top route 8"): the post-route
+stages of commits bcd1ba1 and 6afda8d on route 6's detailed route, with
 leaf buffers moved to their flops and a last ECO stage that repairs the
 routed top and routes only what it changed. Every setup and hold item
-meets in both modes at SS, TT and FF, and routing, LVS, IR drop, power,
-equivalence with the synthesized netlist, bench, coverage, mutants, gate
-simulation, crossings and levels pass. Four items stay open: clock pin
-slew at TT (64.1 ps against 60 on four pins of one link clock gate's
-leaf), slew at SS on 21 scan enable pins (up to 345.8 ps against 320, the
-last ECO stage repairs them since commit 6afda8d), two DRC markers
-of M6.W.3 on a short piece of the clock trunk's double-width wire, and the
+meets in both modes at SS, TT and FF, no pin is over Liberty's slew limit,
+and routing, LVS, IR drop, power, equivalence with the synthesized
+netlist, bench, coverage, mutants, gate simulation, crossings and levels
+pass (25 checks). Three items stay open: clock pin slew at TT (64.1 ps
+against 60 on four pins of one link clock gate's leaf), two DRC markers of
+M6.W.3 on a short piece of the clock trunk's double-width wire, and the
 rtl check, which is listed as a fault of the command (the weaknesses
-listed below and `signoff/pending`). Every own script passes on route 8.
+listed below and `signoff/pending`). The electrical check failed only on
+its pending row, which nothing failed under any more and which is now
+removed. The own scripts pass on route 8 but for flat timing in shift at
+FF, where scan_clk reaches the lanes' rx reset synchronizers late
+(-107.7 ps of removal slack).
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -50,10 +53,12 @@ global route on the sources of commit b80c16b. Bench figures are from
 bench.top_mut3 and bench.lane_bench3 (commit c7e6149). Figures marked
 "route 7" come from sign-off run dqm.signoff_2 (signoff 1.6d, -j 6,
 recorded) on the post-route stages of commit 44f687e at NUM_CORES 8.
-Figures marked "route 8" come from sign-off run dqm.signoff_3 (signoff
-1.6d, -j 6, recorded) on the post-route stages of commits bcd1ba1 and
-083dfb6 at NUM_CORES 8, and from the project's own scripts on that run's
-extraction. A row that names another run says so.
+Figures marked "route 8" come from sign-off run dqm.signoff_4 (signoff
+1.6d, -j 8, recorded) on the post-route stages of commits bcd1ba1 and
+6afda8d at NUM_CORES 8. Figures marked "route 8, own script" come from the
+project's own scripts on the extraction of run dqm.signoff_3 (the same
+route with the last ECO stage of commit 083dfb6, which differs by the scan
+enable tree's slew buffers and a few hold buffers). A row that names another run says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -74,15 +79,16 @@ extraction. A row that names another run says so.
 | Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), +4.54 ns shift; every corner met | route 8 |
 | Top hold slack | 0 | +10.1 ps at FF in both modes, +8.2 ps func at SS | route 8 |
 | TX window at the top's pins | within 70 ps of the falling edge | -28.3 to -18.8 ps at SS, -18.5 to -13.1 ps at FF (flat, all eight lanes) | route 8, own script |
+| Flat timing over lanes and top | 0 in every mode | func SS and FF and shift SS met; shift FF hold -107.7 ps on removal checks at the lanes' rx_fclk reset synchronizers (open) | route 8, own script |
 | Top clock pin slew at TT | 60 ps | 64.1 ps on 4 of 5,434 pins, link clock gate 28's leaf (open) | route 8 |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | slew over 320 ps on 21 scan enable pins at SS, up to 345.8 ps (open); every port buffered | route 8 |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | 0 pins over, worst 316.2 ps at SS against 320; every port buffered | route 8 |
 | Top routing, DRC, LVS | clean | pass; 2 markers of M6.W.3 on the clock trunk (open); pass | route 8 |
 | Top IR drop | 1.5% | 1.071% VDD, 1.109% VSS | route 8 |
 | Crossings and structure at the top | every crossing listed | every item passes | route 8 |
 | SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,000 cells | route 8, own script |
 | Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | route 8, `make check_scan_shift` |
 | Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (24 checks pass; clocks, electrical, drc and rtl open) | dqm_lane.signoff_4, route 8 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (25 checks pass; clocks, drc and rtl open; electrical failed only on its stale pending row) | dqm_lane.signoff_4, dqm.signoff_4 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
