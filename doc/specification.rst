@@ -788,6 +788,46 @@ the kept wires. No session that routes or writes the database reads an
 extraction into itself, because the extraction drops the router's patch
 shapes, which the router then takes for violations of the kept wires.
 
+The last ECO stage first mends two clock nets, in a session of its own
+that routes them over the kept wires before the two rounds extract the
+top, so that the rounds time the new nets on their wires. A leaf net whose
+slowest clock pin reads over 55 ps at SS on the stage's extraction
+(sign-off's limit is 60 ps at TT, and SS reads about 4 ps above TT on
+these nets) is split in two: its sinks are cut at the median along the
+longer side of their box, the leaf buffer keeps one half, and a second
+buffer of the same cell on the same input, placed beside it, takes the
+other half, so that the clock gate's output net stays as short as it was.
+(Buffers at the middles of their halves made the gate drive 15 um of wire
+and its flops the top's latest sinks, run dqm.signoff_6.) On route 8 this
+splits the leaves of five link clock gates, whose single BUFx12f drove 13
+flops spread
+over 30 to 40 um. And scan_clk reaches lanes 1 to 7 through
+a chain of BUFx12f buffers, one above each lane's scan_clk pin in the order
+of the lanes from the net's driver, each driving its lane's pin and the
+next buffer. Placement had left one BUFx6f driving a net of about 350 um to
+the seven pins, which reached lane 4's pin 361 ps after that buffer at FF,
+while lane 0 takes scan_clk 14 ps after the top's input buffers.
+
+After its route, the stage widens each short piece of wire whose width
+across its routing direction is an even multiple of the layer's minimum
+(the kit's rules M4.W.3 to M7.W.3, which read such a width wherever a
+piece's two ends stand closer than 0.48 um on M4 and M5 or 0.64 um on M6
+and M7). The clock trunk's rule doubles the width on M6 and M7, so a
+short jog of the trunk between two vias breaks the rule. Each such piece
+gets a patch one minimum width wider, an odd multiple, written into the
+net's wire. The patch grows to whichever side leaves the LEF's spacing
+for its width (72 nm beside a wire wider than the minimum on M4 to M7) to
+every other net, supply wire and cell shape; where no side does, it is
+not written and the stage fails.
+
+The functional round repairs setup with every late delay derated by 0.5%,
+lifted before the hold repair: sign-off's extraction reads the write
+grant's paths a fraction of a picosecond slower than the flow's, which
+left one of them at -0.14 ps (run dqm.signoff_6). After the stage, a
+check extracts the routed top and fails on any net with a load that the
+extraction leaves without parasitics or reaching part of its pins, since
+the router reports its markers and not the pins it left unreached.
+
 Each lane's rx_fclk tree is local and drives the capture flops and the FIFO
 write sides, about 1,700 flops (80 capture flops, 1,600 FIFO bits and the
 write pointers). The tx_fclk forwarding cell and the tx_credit launch flops

@@ -42,7 +42,7 @@ top_cts:          $(TOP_RESULTS)/4_cts.odb
 top_grt:          $(TOP_RESULTS)/5_1_grt.odb
 top_droute:       $(TOP_RESULTS)/5_2_route_detailed.odb
 top_route:        $(TOP_RESULTS)/5_route.odb
-top_final:        $(TOP_RESULTS)/6_final.gds
+top_final:        $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/5_5_opens.rpt
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -69,7 +69,8 @@ TOP_INPUTS_droute    = $(TOP_STAMPS)/grt.sum flow/dqm/droute_passes.tcl
 TOP_INPUTS_route     = $(TOP_STAMPS)/droute.sum $(addprefix flow/dqm/,eco.tcl eco_route.tcl clock_eco.tcl clock_taps.tcl clock_leaves.tcl) \
                        flow/common/eco.tcl \
                        constraints/dqm_shift.sdc
-TOP_INPUTS_eco_last  = $(TOP_STAMPS)/route.sum $(addprefix flow/dqm/,eco_last.tcl eco_route.tcl) \
+TOP_INPUTS_eco_last  = $(TOP_STAMPS)/route.sum $(addprefix flow/dqm/,eco_last.tcl eco_route.tcl eco_last_clock.tcl \
+                         clock_taps.tcl clock_leaves.tcl wide_pieces.py) \
                        flow/common/eco.tcl $(TOP_SDC) constraints/dqm_shift.sdc
 TOP_INPUTS_final     = $(TOP_STAMPS)/eco_last.sum $(TOP_LANE_GDS)
 
@@ -213,6 +214,11 @@ TOP_ARGS_eco_last := $(TOP_ARGS_droute)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_last.sum
 	$(TOP_ORFS) TOP_DROUTE_ARGS='$(TOP_ARGS_eco_last)' RUN_LOG_NAME_STEM=5_5_eco_last run RUN_SCRIPT=flow/dqm/eco_last.tcl
+
+# No net of the routed top may be left open (check_opens.tcl). A failed
+# check removes its report, so that the next make runs it again.
+$(TOP_REPORTS)/5_5_opens.rpt: $(TOP_RESULTS)/5_route.odb flow/dqm/check_opens.tcl
+	$(TOP_ORFS) RUN_LOG_NAME_STEM=5_5_opens run RUN_SCRIPT=flow/dqm/check_opens.tcl || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sum
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

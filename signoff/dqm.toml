@@ -12,10 +12,14 @@ patience = 4
 lane_views   = "build/dqm_lane/abstract"
 lane_results = "build/dqm_lane/results/asap7/dqm_lane/base"
 lane_report  = "build/signoff/signoff.dqm_lane/report.json"
+# The database judged: the routed top, or with -D top_db=1_synth the
+# synthesized top with its scan chains, on which the rtl and equiv checks
+# stand in for the rtl check of the routed top (see signoff/pending).
+top_db       = "6_final"
 
 [files]
 synth = "build/dqm/results/asap7/dqm/base/1_2_yosys.v"
-odb   = "build/dqm/results/asap7/dqm/base/6_final.odb"
+odb   = "build/dqm/results/asap7/dqm/base/$top_db.odb"
 gds   = "build/dqm/results/asap7/dqm/base/6_final.gds"
 
 # ----------------------------------------------------------------------------

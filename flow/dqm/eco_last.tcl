@@ -5,6 +5,48 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] .. common eco.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_last_clock.tcl]
+
+proc inst_locations {block} {
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+
+# Only the nets whose pins changed, and those of moved or resized cells,
+# lose their wires. A swap of threshold voltage keeps the layout of the
+# cell, so its nets keep theirs unless the cell moved. Locations are those
+# before the placement of the changed cells.
+proc remove_changed_wires {block cells_before pins_before locations} {
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set before [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $cells_before $name] ""]
+    set after  [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+    if {$before eq $after && [dict get $locations $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
+}
 
 # The ECO stage ends with a route of the whole top from a new global route,
 # which moves timing again. On route 7 it left setup at SS at -68.3 ps on
@@ -16,23 +58,31 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # are repaired here, and only the changed nets are routed, over the wires
 # that the stage laid.
 #
-# As in the ECO stage, the functional round runs first in a child session
-# and this session then takes the shift round. Neither reads an extraction
-# into the session that routes or writes the database, because the
-# extraction drops the router's patch shapes, and the router then saw the
-# kept wires as violations.
-set step    [expr {[info exists ::env(TOP_ECO_STEP)] ? $::env(TOP_ECO_STEP) : "shift"}]
-set func_db $::env(RESULTS_DIR)/5_5_eco_last_func.odb
-set spef    $::env(OBJECTS_DIR)/5_5_eco_last_$step.spef
-set margin  $::env(HOLD_SLACK_MARGIN)
+# Three sessions follow one another. The clock session mends two clock
+# nets (eco_last_clock.tcl) and routes them, so that the rounds after it
+# time them on extracted wires: the repair of a first try, which timed the
+# new clock nets without parasitics, left scan inputs under the split
+# leaves at -21.5 ps of shift hold at FF once they were routed. As in the
+# ECO stage, the functional round then runs in a child session, and this
+# session takes the shift round. No session reads an extraction into
+# itself before it routes or writes the database, because the extraction
+# drops the router's patch shapes, and the router then saw the kept wires
+# as violations.
+set step     [expr {[info exists ::env(TOP_ECO_STEP)] ? $::env(TOP_ECO_STEP) : "shift"}]
+set clock_db $::env(RESULTS_DIR)/5_5_eco_last_clock.odb
+set func_db  $::env(RESULTS_DIR)/5_5_eco_last_func.odb
+set spef     $::env(OBJECTS_DIR)/5_5_eco_last_$step.spef
+set margin   $::env(HOLD_SLACK_MARGIN)
 
 if {$step eq "shift"} {
-  set func_log $::env(LOG_DIR)/5_5_eco_last_func.log
-  file delete -force $func_db
-  exec env TOP_ECO_STEP=func $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    [info script] > $func_log 2>@1
-  if {![file exists $func_db]} {
-    error "eco_last.tcl: the functional round wrote no database, see $func_log"
+  foreach {child db} [list clock $clock_db func $func_db] {
+    set log $::env(LOG_DIR)/5_5_eco_last_$child.log
+    file delete -force $db
+    exec env TOP_ECO_STEP=$child $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+      -threads $::env(NUM_CORES) [info script] > $log 2>@1
+    if {![file exists $db]} {
+      error "eco_last.tcl: the $child session wrote no database, see $log"
+    }
   }
 }
 
@@ -57,7 +107,7 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib
   }
 }
-read_db [expr {$step eq "func" ? "$::env(RESULTS_DIR)/5_4_eco.odb" : $func_db}]
+read_db [dict get [list clock $::env(RESULTS_DIR)/5_4_eco.odb func $clock_db shift $func_db] $step]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
@@ -81,7 +131,7 @@ exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ st
 file delete $copy
 
 set ::clock_tree_built 1
-if {$step eq "func"} {
+if {$step ne "shift"} {
   unset -nocomplain ::env(TOP_SCAN_EN_FREE)
   read_sdc $::env(TOP_SDC_FILE)
 } else {
@@ -94,9 +144,36 @@ foreach corner $::env(CORNERS) {
 
 # tx_credit is left out in func, as in the ECO stage: with both corners
 # loaded each tx_fclk mixes their latencies.
-if {$step eq "func"} {
+if {$step ne "shift"} {
   set_false_path -hold  -to [get_ports {tx_credit[*]}]
   set_false_path -setup -to [get_ports {tx_credit[*]}]
+}
+
+# ============================================================================
+# Clock session
+# ============================================================================
+# The link gates' slow leaves are split where a clock pin reads over 55 ps
+# at SS on the flow's extraction (5 ps under sign-off's limit at TT, less
+# the 4 ps that SS adds), and scan_clk reaches the lanes through a chain of
+# buffers above them. The new cells are legalized, the changed nets lose
+# their wires and are routed over the kept ones.
+if {$step eq "clock"} {
+  set cells_before [cell_masters $block]
+  set pins_before  [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  split_slow_leaves $block 55.0
+  chain_lane_scan_clk $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  report_changes "last clock" $cells_before $block
+  set locations [inst_locations $block]
+  place_changed_cells $block $cells_before
+  set changed [remove_changed_wires $block $cells_before $pins_before $locations]
+  puts "ECO last clock: [dict size $changed] nets changed"
+  global_route -end_incremental
+  route_eco $block "ECO last clock" [list -output_drc $::env(REPORTS_DIR)/5_5_eco_last_clock_drc.rpt \
+    {*}$::env(TOP_DROUTE_ARGS)]
+  write_db $clock_db
+  exit
 }
 
 puts "ECO last $step: before the repair"
@@ -106,6 +183,7 @@ report_checks -path_delay min -group_path_count 12 -endpoint_path_count 1 -forma
 if {$step eq "func"} {
   report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 2
   report_check_types -max_slew -max_capacitance -violators
+  report_clock_pin_slews [clock_pin_slews $block] 55.0 "Clock pin slew after the clock session"
 }
 
 # ============================================================================
@@ -123,48 +201,48 @@ set_dont_use $::env(DONT_USE_CELLS)
 # analysis on test_mode and scan_en is lifted for it. Sign-off reads their
 # slew all the same: on route 8 the route of the whole top left 22 scan
 # enable pins at up to 346 ps at SS.
+#
+# Setup is repaired with every late cell and net delay 0.5% longer than the
+# SDC's late derate. Sign-off's extraction reads the write grant's paths
+# slightly slower than the flow's: the round left them at 0.00 ps, and run
+# dqm.signoff_6 read -0.14 ps on u_write_merge.u_stage[7].grant_hdr to
+# wr_line[7]. A derate leaves the lockup latches' borrowing at 0 ps, where
+# a setup margin would not. The SDC's own late derates are read from it
+# and set back before the hold repair.
+proc sdc_late_derates {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set derates {}
+  foreach kind {cell_delay net_delay} {
+    if {![regexp -line "^set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" $text -> value]} {
+      error "eco_last.tcl: no design-wide late $kind derate in $file"
+    }
+    dict set derates $kind $value
+  }
+  return $derates
+}
+
 if {$step eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -verbose
   set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set derates [sdc_late_derates $::env(TOP_SDC_FILE)]
+  dict for {kind value} $derates {
+    set_timing_derate -late [expr {$value * 1.005}] -$kind
+  }
+  puts "ECO last func: late derates [dict map {kind value} $derates {expr {$value * 1.005}}] for the setup repair"
+  report_worst_slack -max -digits 2
   repair_timing -setup -verbose
+  dict for {kind value} $derates {
+    set_timing_derate -late $value -$kind
+  }
 }
 repair_timing -hold -hold_margin $margin -verbose
 report_changes "last $step" $cells_before $block
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
+set locations [inst_locations $block]
 place_changed_cells $block $cells_before
-
-# Only the nets whose pins changed, and those of moved or resized cells,
-# lose their wires. A swap of threshold voltage keeps the layout of the
-# cell, so its nets keep theirs unless the cell moved.
-set changed {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set changed $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  set before [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $cells_before $name] ""]
-  set after  [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
-  if {$before eq $after && [dict get $locations $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [remove_changed_wires $block $cells_before $pins_before $locations]
 puts "ECO last $step: [dict size $changed] nets changed"
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
@@ -188,8 +266,11 @@ check_placement
 global_connect
 
 # The database is written ahead of the extraction, which drops the router's
-# patch shapes.
+# patch shapes. Short pieces of the clock trunk's double-width wire then get
+# their patches (wide_pieces.py), in the written database.
 write_db $::env(RESULTS_DIR)/5_route.odb
+exec $::env(OPENROAD_EXE) -python -no_splash -exit \
+  [file join [file dirname [info script]] wide_pieces.py] $::env(RESULTS_DIR)/5_route.odb >@ stdout 2>@ stderr
 
 # ============================================================================
 # Shift timing after the round
