@@ -17,10 +17,12 @@ power and test the block.
 The design is not signed off. Every figure below names the run that made
 it, and the items that are still open are listed in section 10. The lane's
 figures come from its sign-off run dqm_lane.signoff_4 (SIGNOFF PASS) unless
-another run is named. The top's figures come from the routed top of its
-first sign-off run, dqm.signoff_1, which was placed and routed on the views
-of an earlier lane build. The top is being rebuilt on the lane's final
-views, so its clock, timing and IR figures here are open and will change.
+another run is named. The top's figures come from its sign-off run
+dqm.signoff_7, of route 8 with the last ECO stage of commit dba8333
+(run record "top route 8, clock nets and wide
+pieces in the last ECO"), built on the lane's final views, and from the
+project's own scripts on that run's extraction, unless another run is
+named.
 
 2. Instantiation
 ================
@@ -189,20 +191,19 @@ The setup uncertainty is 33 ps and the hold uncertainty 8 ps. On
 The north budgets count from the mean clk_port arrival at the registers, so
 the link layer must match that arrival. The mean arrival that sign-off
 measured at each level, from which that level's port budgets count, is
-given in the following table. The top's figure counts its own registers
-and is open, since the top is being rebuilt with a new clock distribution.
+given in the following table. The top's figure counts its own port
+registers.
 
 =======================================  ========  ========  ========  ===================
 Mean clk_port arrival at the registers   SS        TT        FF        Run
 =======================================  ========  ========  ========  ===================
 Lane, from its own clk_port pin          183.1 ps  138.6 ps  115.4 ps  dqm_lane.signoff_4
-Top, from the top's clk_port pin         463.1 ps  365.0 ps  315.6 ps  dqm.signoff_1, open
+Top, from the top's clk_port pin         374.4 ps  283.5 ps  234.4 ps  dqm.signoff_7
 =======================================  ========  ========  ========  ===================
 
 The insertion and skew measured at each level are given in the following
-table, from the project's clock script on the routed databases. The lane's
-figures are taken on sign-off's parasitics, and those of dqm.signoff_1 on
-the flow's. The rebuilt top has only been measured at global route.
+table, from the project's clock script on sign-off's parasitics of the
+routed databases.
 
 ==============================  ========  ========  ====================================
 Figure                          SS        FF        Run
@@ -210,14 +211,14 @@ Figure                          SS        FF        Run
 Lane clk_port insertion, alone  207.8 ps  133.9 ps  dqm_lane.signoff_4
 Lane clk_port skew, alone       23.7 ps   20.2 ps   dqm_lane.signoff_4
 Lane rx_fclk insertion, alone   135.9 ps  88.8 ps   dqm_lane.signoff_4
-clk_port insertion, top pin     657.7 ps  492.4 ps  dqm.signoff_1, open
+clk_port insertion, top pin     437.6 ps  301.2 ps  dqm.signoff_7
 to the latest sink
-clk_port skew over lanes and    194.0 ps  183.0 ps  dqm.signoff_1, open
-top, 31,596 sinks
+clk_port skew over lanes and    99.0 ps   89.0 ps   dqm.signoff_7
+top, 31,612 sinks
 clk_port insertion and skew,    464.8 ps  309.3 ps  run record "top clock distribution",
 rebuilt top, global route       74.0 ps   66.3 ps   run 1, estimates
-rx_fclk insertion from the top  190.9 to  123.0 to  dqm.signoff_1, earlier lane build,
-pins, eight lanes               199.1 ps  127.4 ps  open
+rx_fclk insertion from the top  137.0 to  89.6 to   dqm.signoff_7
+pins, eight lanes               137.4 ps  90.9 ps
 clk_port pin to the tx_fclk     575.3 to  363.6 to  views of dqm.signoff_1 (section 9),
 pins, falling edge, 1.44 fF     616.5 ps  403.4 ps  open
 ==============================  ========  ========  ====================================
@@ -235,8 +236,8 @@ The port budgets of the top in each mode are given in the following table.
 In func the receive and credit budgets count from the forwarded clock's
 edge at the block's pin, and every other budget from the mean clk_port or
 pclk arrival at the registers (section 3.2). In shift every budget counts
-from the mean scan_clk arrival at the registers, which was 512.1 ps at SS,
-408.4 ps at TT and 351.4 ps at FF in dqm.signoff_1. Every input is driven
+from the mean scan_clk arrival at the registers, which was 411.9 ps at SS,
+317.7 ps at TT and 264.3 ps at FF in dqm.signoff_7. Every input is driven
 by a BUFx4 and every output drives 4 fF in the constraints.
 
 =========  ====================================  ================================  ==========================
@@ -470,7 +471,8 @@ and a buffer to ``scan_out[k]``. A lane's chain holds 4,961 flops, its
 flops. The 79 pclk flops lead chain 0 and are left through a second latch
 on the pclk root, so that every chain ends on a clk_port flop. The lengths
 in dqm.signoff_1 are given in the following table, from the run record
-"top scan, clock tree and routing". The flops are inverting scan flops, so
+"top scan, clock tree and routing"; the rebuilt top's chains hold 5,638
+or 5,639 flops (run dqm.signoff_7's netlist, scan shift simulation). The flops are inverting scan flops, so
 ``scan_out[k]`` gives ``scan_in[k]`` inverted or as sent after as many
 shifts as the chain is long.
 
@@ -490,9 +492,9 @@ Chain  Lane flops  Top flops  Top latches   Length  scan_out
 The flops with asynchronous reset are left off the chains: 16 in each lane
 and the four of the top's two reset synchronizers. The scan shift
 simulation (``make check_scan_shift``) shifted every chain of the routed
-netlists of lane route 2 and dqm.signoff_1, and no bit differed in any
-chain. The top's chains are being reordered by clock leaf, so their
-lengths will change.
+netlists of lane route 2 and dqm.signoff_1, and again of the lane's final
+netlist and the top of dqm.signoff_7 (5,703 or 5,704 bits each), and no
+bit differed in any chain.
 
 8. Power and IR drop
 ====================
@@ -508,10 +510,11 @@ Level                  Mode   Corner  Total     Of which    Run
 =====================  =====  ======  ========  ==========  =================================
 Lane, each             func   TT      4.88 mW   clock       dqm_lane.signoff_4
                                                 1.42 mW
-Top, own cells and     func   TT      97.1 mW   register    dqm.signoff_1, open
+Top, own cells and     func   TT      96.6 mW   register    dqm.signoff_7
 register files                                  files
-                                                80.5 mW
-Block, sum             func   TT      136.1 mW  --          Top plus eight lanes
+                                                80.4 mW
+Block, sum             func   TT      135.7 mW  --          dqm.signoff_7, the lanes at
+                                                            4.882 mW each
 =====================  =====  ======  ========  ==========  =================================
 
 The register file power comes from its typical-only model and is an
@@ -527,8 +530,9 @@ an estimate.
 Level           Share   Worst drop                             Run
 ==============  ======  =====================================  ==================================
 Lane partition  1.5%    0.39% (2.7 mV)                         dqm_lane.signoff_4
-Top             1.5%    1.68% on VDD, 1.77% on VSS (12.4 mV)   dqm.signoff_1, previous grid, the
-                        at the data buffer's macro 5           lanes counted at 0 mW, open
+Top             1.5%    1.070% on VDD, 1.099% on VSS (7.69     dqm.signoff_7
+                        mV), at the data buffers' clock
+                        buffers
 Top, new grid   1.5%    0.44% on VDD, 0.42% on VSS (3.08 and   run record "top floorplan, taps
                         2.95 mV), both at the feed points of   and power grid", the flow's static
                         ``u_lane7``                            analysis of the placed top
@@ -537,7 +541,7 @@ Top, new grid   1.5%    0.44% on VDD, 0.42% on VSS (3.08 and   run record "top f
 The lanes' current enters the top's grid at their M5 supply pins, so the
 top's drop at those feed points adds to the lane's own. On the new grid
 that sum is at most 0.44% + 0.39% = 0.83% of the supply. The figures of the
-new grid are estimates until sign-off's ir check runs on the routed top.
+new grid were estimates of the placed top; the row "Top" is sign-off's ir check on the routed top.
 
 9. Views
 ========
@@ -605,24 +609,24 @@ the current list.
 =====================  ========================================================================
 Item                   Figure
 =====================  ========================================================================
-Clock pin slew         64.1 ps at TT on four pins of link clock gate 28's leaf, limit 60 ps
-                       (run dqm.signoff_4, route 8)
-Top DRC                Two markers of M6.W.3 on a 0.208 um piece of the clock trunk's
-                       double-width M6 wire above lane 0 (dqm.signoff_4)
 rtl check              Listed as a fault of the sign-off command: it finds registers
-                       differing from the RTL in a netlist that it proves equal to the
-                       synthesized one (dqm.signoff_4, run record "top route 8")
-Flat timing            Shift hold at FF -107.7 ps on removal checks at the lanes' rx_fclk
-                       reset synchronizers, where scan_clk reaches the lanes late (own
-                       script on the extraction of dqm.signoff_3)
+                       differing from the RTL in a routed netlist that it proves equal to
+                       the synthesized one; its rtl and equiv checks on the synthesized
+                       top pass in its place (runs dqm.signoff_7, dqm.rtl_synth2)
+clk_port skew          99.0 ps at SS over lanes and top, within the requirement's 100 ps
+                       and over the specification's target of 80 ps (own script on
+                       dqm.signoff_7's extraction)
+Hand-off views         Built and read back on dqm.signoff_1's database only (section 9)
+Release 1.0            Not made
 Power                  Measured in func at TT only
 =====================  ========================================================================
 
-Route 8 meets every setup and hold item in both modes at SS, TT and FF,
-and passes routing, LVS, IR drop (1.071% on VDD, 1.109% on VSS), slew and
-levels in run dqm.signoff_4. Its clk_port insertion over the lanes and the top,
-on the extraction of run dqm.signoff_3, is 436.3 ps at SS and 301.1 ps at FF with
-92.2 ps and 83.3 ps of skew, the rx_fclk insertion from the top's pins
-137.0 to 137.5 ps at SS and 89.6 to 90.9 ps at FF, and the TX window at
-the top's pins -28.3 to -18.8 ps at SS and -18.5 to -13.1 ps at FF from
-the falling edge of tx_fclk.
+Route 8 with the last ECO stage of commit dba8333 passes every sign-off
+check but rtl in run dqm.signoff_7: every setup and hold item in both modes
+at SS, TT and FF, clock pin slew, slew, routing, DRC, LVS, parasitics, IR
+drop and levels. Its clk_port insertion over the lanes and the top, on that
+run's extraction, is 437.6 ps at SS and 301.2 ps at FF with 99.0 ps and
+89.0 ps of skew, the rx_fclk insertion from the top's pins 137.0 to
+137.4 ps at SS and 89.6 to 90.9 ps at FF, and the TX window at the top's
+pins -28.3 to -18.8 ps at SS and -18.5 to -13.1 ps at FF from the falling
+edge of tx_fclk.

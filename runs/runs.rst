@@ -33,6 +33,9 @@ top route 6         dqm       detail rt.   --        --         --           0  
 top route 7         dqm       sign-off     -68.3     -209       -10.1 (FF)   0         0       5,289
 top route 8         dqm       sign-off     0.0       0          +10.1 (FF)   0         2       5,294
 top route 8, ECO 2  dqm       sign-off     0.0       0          +10.1 (FF)   0         2       5,295
+top route 8, ECO 3  dqm       sign-off     0.0       0          -21.5 (FF)   0         0       5,299
+top route 8, ECO 4  dqm       sign-off     -0.14     -0.14      +8.2 (SS)    0         0       5,299
+top route 8, ECO 5  dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -125,3 +128,8 @@ The records are:
   the leaf buffers moved to their flops, the last ECO stage over kept
   wires, sign-off runs dqm.signoff_3 and dqm.signoff_4 and the own
   scripts.
+* top route 8, ECO 3 to ECO 5: "Run record: top route 8, clock nets and
+  wide pieces in the last ECO", the split link gate leaves, the scan_clk
+  chain above the lanes, the wide piece patch, the open check and the
+  setup derate of the last ECO stage, with sign-off runs dqm.signoff_5 to
+  dqm.signoff_7 and the own scripts.

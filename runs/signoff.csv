@@ -3,7 +3,7 @@ dqm,bench_full_flit_pct,100
 dqm,bench_uncontended_latency_cycles,12
 dqm,bench_workload_end_ns,2747.2
 dqm,bench_workload_start_ns,525.2
-dqm,cell_area_um2,5294.58
+dqm,cell_area_um2,5297.88
 dqm,core_area_um2,82761.5
 dqm,die_area_um2,84176.7
 dqm,excepted_endpoints,5746
@@ -12,11 +12,11 @@ dqm,hold_slack_ns,0.008229
 dqm,max_delays_ns,1.111
 dqm,multicycles,-1
 dqm,period_ns,1.111
-dqm,power_mw,135.68
+dqm,power_mw,135.679
 dqm,setup_slack_ns,0
 dqm,synth_cells,30726
 dqm,timed_endpoints,20019
-dqm,wire_length_um,800191
+dqm,wire_length_um,800104
 dqm_lane,bench_full_flit_pct,100
 dqm_lane,bench_uncontended_latency_cycles,12
 dqm_lane,bench_workload_end_ns,2747.2

@@ -11,9 +11,10 @@ corner, as a top level `dqm` and eight copies of one hardened lane partition
 
 ![Routed top level, coloured by unit](runs/pictures/dqm_routed.png)
 
-The picture shows the routed top of route 8 (455.6 x 184.8 um), drawn by
-`scripts/layout_picture.py` (`make picture_top_routed`) from the database
-that run dqm.signoff_3 judged: the eight lane partitions along the south edge (light blue), the row of ten register files
+The picture shows the routed top of route 8 with the last ECO stage of
+commit dba8333 (455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
+(`make picture_top_routed`) from the database that run dqm.signoff_7
+judged: the eight lane partitions along the south edge (light blue), the row of ten register files
 (grey), the write merge between them (green), the queue manager (red), the
 flit packer under the north edge (blue), the arbiter (orange) and the APB
 registers on the west edge (purple). The routed lane alone is shown in
@@ -24,22 +25,21 @@ registers on the west edge (purple). The routed lane alone is shown in
 The design is **not signed off**. The lane partition is closed by its own
 sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
 `runs/signoff.csv`). The top's latest recorded sign-off run is
-dqm.signoff_4, of route 8 (run record "top route 8"): the post-route
-stages of commits bcd1ba1 and 6afda8d on route 6's detailed route, with
-leaf buffers moved to their flops and a last ECO stage that repairs the
-routed top and routes only what it changed. Every setup and hold item
-meets in both modes at SS, TT and FF, no pin is over Liberty's slew limit,
-and routing, LVS, IR drop, power, equivalence with the synthesized
-netlist, bench, coverage, mutants, gate simulation, crossings and levels
-pass (25 checks). Three items stay open: clock pin slew at TT (64.1 ps
-against 60 on four pins of one link clock gate's leaf), two DRC markers of
-M6.W.3 on a short piece of the clock trunk's double-width wire, and the
-rtl check, which is listed as a fault of the command (the weaknesses
-listed below and `signoff/pending`). The electrical check failed only on
-its pending row, which nothing failed under any more and which is now
-removed. The own scripts pass on route 8 but for flat timing in shift at
-FF, where scan_clk reaches the lanes' rx reset synchronizers late
-(-107.7 ps of removal slack).
+dqm.signoff_7, of route 8 with the last ECO stage of commit dba8333
+(run record "top route 8, clock nets and wide pieces in the last ECO"):
+route 6's detailed route with the post-route stages of commit bcd1ba1,
+and a last ECO stage that splits the slowest clock leaves, feeds scan_clk
+to the lanes through a buffer chain, widens the clock trunk's short piece,
+repairs the routed top and routes only what it changed. Every check but
+one passes: every setup and hold item in both modes at SS, TT and FF,
+clock pin slew, slew, routing, DRC, LVS, parasitics, IR drop, power,
+equivalence with the synthesized netlist, bench, coverage, mutants, gate
+simulation, crossings and levels. The rtl check stays open as a fault of
+the command (`tool:` in `signoff/pending`, see the weaknesses below); the
+command's rtl and equiv checks on the synthesized top stand in for it and
+pass. Every own script passes on dqm.signoff_7's extraction, the clk_port
+skew over lanes and top with 99.0 ps at SS against the requirement's
+100 ps. Release 1.0 has not been made.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -53,12 +53,10 @@ global route on the sources of commit b80c16b. Bench figures are from
 bench.top_mut3 and bench.lane_bench3 (commit c7e6149). Figures marked
 "route 7" come from sign-off run dqm.signoff_2 (signoff 1.6d, -j 6,
 recorded) on the post-route stages of commit 44f687e at NUM_CORES 8.
-Figures marked "route 8" come from sign-off run dqm.signoff_4 (signoff
-1.6d, -j 8, recorded) on the post-route stages of commits bcd1ba1 and
-6afda8d at NUM_CORES 8. Figures marked "route 8, own script" come from the
-project's own scripts on the extraction of run dqm.signoff_3 (the same
-route with the last ECO stage of commit 083dfb6, which differs by the scan
-enable tree's slew buffers and a few hold buffers). A row that names another run says so.
+Figures marked "ECO 5" come from sign-off run dqm.signoff_7 (signoff
+1.6d, -j 12, recorded) on route 8 with the last ECO stage of commit
+dba8333 at NUM_CORES 8, and those marked "ECO 5, own script" from the
+project's own scripts on that run's extraction. A row that names another run says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -74,21 +72,21 @@ enable tree's slew buffers and a few hold buffers). A row that names another run
 | TX pin window, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | dqm_lane.signoff_4, own script |
 | rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | dqm_lane.signoff_4, own script |
 | clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
-| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 436.3 ps and 92.2 ps at SS, 301.1 ps and 83.3 ps at FF over 31,612 sinks of lanes and top | route 8, own script |
-| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.5 ps at SS, 89.6 to 90.9 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | route 8, own script |
-| Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), +4.54 ns shift; every corner met | route 8 |
-| Top hold slack | 0 | +10.1 ps at FF in both modes, +8.2 ps func at SS | route 8 |
-| TX window at the top's pins | within 70 ps of the falling edge | -28.3 to -18.8 ps at SS, -18.5 to -13.1 ps at FF (flat, all eight lanes) | route 8, own script |
-| Flat timing over lanes and top | 0 in every mode | func SS and FF and shift SS met; shift FF hold -107.7 ps on removal checks at the lanes' rx_fclk reset synchronizers (open) | route 8, own script |
-| Top clock pin slew at TT | 60 ps | 64.1 ps on 4 of 5,434 pins, link clock gate 28's leaf (open) | route 8 |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | 0 pins over, worst 316.2 ps at SS against 320; every port buffered | route 8 |
-| Top routing, DRC, LVS | clean | pass; 2 markers of M6.W.3 on the clock trunk (open); pass | route 8 |
-| Top IR drop | 1.5% | 1.071% VDD, 1.109% VSS | route 8 |
-| Crossings and structure at the top | every crossing listed | every item passes | route 8 |
-| SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,000 cells | route 8, own script |
-| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | route 8, `make check_scan_shift` |
+| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 437.6 ps and 99.0 ps at SS, 301.2 ps and 89.0 ps at FF over 31,612 sinks of lanes and top | ECO 5, own script |
+| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.4 ps at SS, 89.6 to 90.9 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | ECO 5, own script |
+| Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), +4.54 ns shift; every corner met | ECO 5 |
+| Top hold slack | 0 | +8.2 ps func at SS, +10.1 ps at FF in func, +10.2 ps in shift | ECO 5 |
+| TX window at the top's pins | within 70 ps of the falling edge | -28.3 to -18.8 ps at SS, -18.5 to -13.1 ps at FF (flat, all eight lanes) | ECO 5, own script |
+| Flat timing over lanes and top | 0 in every mode | setup met in both modes; hold +9.2 and +6.4 ps func, +36.0 and +8.4 ps shift at SS and FF | ECO 5, own script |
+| Top clock pin slew at TT | 60 ps | no pin over 60 ps of 5,434 | ECO 5 |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | 0 pins over, worst 316.2 ps at SS against 320; every port buffered | ECO 5 |
+| Top routing, DRC, LVS | clean | pass, pass, pass | ECO 5 |
+| Top IR drop | 1.5% | 1.070% VDD, 1.099% VSS | ECO 5 |
+| Crossings and structure at the top | every crossing listed | every item passes | ECO 5 |
+| SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,016 cells | ECO 5, own script |
+| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | ECO 5, `make check_scan_shift` |
 | Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL (25 checks pass; clocks, drc and rtl open; electrical failed only on its stale pending row) | dqm_lane.signoff_4, dqm.signoff_4 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass; rtl open as a fault of the command, its stand-in on the synthesized top passes) | dqm_lane.signoff_4, dqm.signoff_7 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
@@ -96,16 +94,19 @@ weaknesses are known:
 - The ECO's rounds still end with a route of the whole top from a new
   global route, which moved setup by up to 68 ps and shift hold by up to
   20 ps after the rounds had met them (route 7), and which also laid the
-  clock trunk's piece that DRC flags on route 8. The last ECO stage
-  repairs what that route moves, over the kept wires.
-- The clock pin slew at TT is open on one link clock gate's leaf (64.1 ps
-  on route 8). A single BUFx12f drives each link gate's 13 flops, which
-  placement spreads over 30 to 40 um. The packer's leaves, which stood at
-  the tree builder's H-tree points, are cured by the post-route clock
-  stage. A wide wire rule and a split of each slow leaf at global route
-  were tried and are out of the flow (run record "top route 5").
-- clk_port skew over lanes and top is 92.2 ps at SS on route 8, within the
-  requirement's 100 ps but over the specification's 80 ps target.
+  short piece of the clock trunk that broke M6.W.3 on route 8. The last
+  ECO stage repairs what that route moves, over the kept wires, and
+  widens such pieces.
+- The last ECO stage is one make stage: a change to its repair runs its
+  clock session and that session's route again (about 33 minutes).
+- clk_port skew over lanes and top is 99.0 ps at SS on ECO 5 (92.2 ps on
+  route 8 before the last ECO stage's clock session), within the
+  requirement's 100 ps by 1 ps and over the specification's 80 ps target.
+  The top's earliest sink moved from 344.1 to 338.6 ps and its latest from
+  436.3 to 437.6 ps.
+- Sign-off's DRC deck runs on 175 of the die's 874 windows. The short
+  double-width pieces that it flagged once are searched in the whole
+  database by the last ECO stage, which found one.
 - The credit-return port buffers (commit 69668fc) were judged at global
   route only; the TX window through the lane's views then has +5.7 ps of
   hold at SS, the least margin of its four figures.
@@ -129,11 +130,14 @@ weaknesses are known:
   repairs).
 - The rtl check is listed as a fault of the command (`tool:` in
   `signoff/pending`). It finds 1,872 registers differing between the routed
-  netlists of routes 7 and 8 and the RTL, while the same command proves
-  each of those netlists equal to the synthesized netlist, and passes
-  route 5's routed netlist, with the same 5,421 register names, against
-  the RTL (runs dqm.rtl_r7b and dqm.rtl_r5b). No own check stands in for
-  it; the gate-level bench runs on the routed netlist pass.
+  netlists of routes 7 and 8 and the RTL, most of them registers it leaves
+  without a partner, where the RTL names `u_queue_mgr.count[23][2]` and
+  the netlist `u_queue_mgr.count[0][16]`, while the same command proves
+  each of those netlists equal to the synthesized netlist (runs
+  dqm.rtl_r7b, dqm.rtl_retry1). In its place, the command's rtl and equiv
+  checks judge the synthesized top with its scan chains (`make signoff`
+  step `rtl_synth`): both pass (run dqm.rtl_synth2), so the routed netlist
+  equals the RTL through the synthesized netlist, in functional mode.
 - The top's wire estimates are scaled to sign-off's extraction of the old
   routed top. The scaling applies to clock nets as well, so at global route
   the tree's insertion reads 452.1 ps at SS at global route on route 5
@@ -175,11 +179,11 @@ Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module
 | `make ci` | The landing checks, run by `.ci/run`: bench, coverage and mutants at both levels, the four-state simulation, the lane flow through global placement with its constraint, supply and macro checks, the floorplan and scan check (also shown failing on a damaged database), and `signoff --early` on the placed lane and the top's synthesized netlist |
 | `make model` | Protocol models in rumur (outside CI) |
 | `make lane_final`, `make lane_abstract` | Lane flow to GDS, with the shift hold ECO on the routed lane, and its LEF and Liberty per corner |
-| `make top_synth` to `make top_final` | Top-level flow: synthesis, placement, tree, global and detailed routing (with the cluster tap and hold ECO stages), GDS |
+| `make top_synth` to `make top_final` | Top-level flow: synthesis, placement, tree, global and detailed routing (with the cluster tap, hold ECO and last ECO stages), the check that no routed net is open, GDS |
 | `make views` | Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode) into `build/views/`, read back against the RTL ports |
 | `make check_parasitics` | The worst setup paths of the routed top on the flow's and on sign-off's parasitics |
 | `make checks_selftest` | Each own measurement script run once on a bad input, which must fail |
 | `make check_scan_shift` | Scan shift simulation through every chain of both levels |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level and every own script, and lists what failed (hours, outside CI) |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level, its rtl and equiv checks on the synthesized top in place of the rtl check of the routed top, and every own script, and lists what failed (hours, outside CI) |
 
 The test command is `make ci`.
