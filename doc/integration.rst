@@ -219,8 +219,8 @@ clk_port insertion and skew,    464.8 ps  309.3 ps  run record "top clock distri
 rebuilt top, global route       74.0 ps   66.3 ps   run 1, estimates
 rx_fclk insertion from the top  137.0 to  89.6 to   dqm.signoff_7
 pins, eight lanes               137.4 ps  90.9 ps
-clk_port pin to the tx_fclk     575.3 to  363.6 to  views of dqm.signoff_1 (section 9),
-pins, falling edge, 1.44 fF     616.5 ps  403.4 ps  open
+clk_port pin to the tx_fclk     559.1 to  359.8 to  views of dqm.signoff_7 (section 9)
+pins, falling edge, 1.44 fF     575.0 ps  374.5 ps
 ==============================  ========  ========  ====================================
 
 The limits are 600 ps of clk_port insertion and 100 ps of skew across the
@@ -594,10 +594,10 @@ mismatch, and it also reads the lane's views once damaged by
 ``tests/cases/view_damage.tcl`` (a LEF pin renamed, a Liberty output turned
 into an input) and fails unless that read fails on both.
 
-The views have been tried on the routed lane of lane route 2 and the routed
-top of dqm.signoff_1, which was built on an earlier lane build. That trial
-is no hand-off. The views of the release come from ``make signoff`` on the
-rebuilt top.
+The views were built and read back (10 of 10 items at each level, and the
+damaged lane view failing) on the lane of dqm_lane.signoff_4 and the top of
+dqm.signoff_7, with the parasitics of those runs. The views of the release
+come from ``make signoff`` on a clean checkout.
 
 10. Open items
 ==============
@@ -616,7 +616,6 @@ rtl check              Listed as a fault of the sign-off command: it finds regis
 clk_port skew          99.0 ps at SS over lanes and top, within the requirement's 100 ps
                        and over the specification's target of 80 ps (own script on
                        dqm.signoff_7's extraction)
-Hand-off views         Built and read back on dqm.signoff_1's database only (section 9)
 Release 1.0            Not made
 Power                  Measured in func at TT only
 =====================  ========================================================================

@@ -99,9 +99,16 @@ foreach name $forwarded {
     }
   }
   set block [string range $text $start $end]
-  if {![regexp {index_1\("([^"]+)"\)} $block -> loads]
-      || ![regexp {(rise_transition\(template_1\) \{[^\}]*\})} $block -> rise_transition]
-      || ![regexp {(fall_transition\(template_1\) \{[^\}]*\})} $block -> fall_transition]} {
+  # The model numbers its lookup templates in the order it meets them, so
+  # the arcs' template is read from the arcs (template_1 on the views of
+  # dqm.signoff_1, template_3 on those of dqm.signoff_7).
+  set template ""
+  regexp {cell_rise\((template_\d+)\)} $block -> template
+  set rise_pattern [string map [list TEMPLATE $template] {(rise_transition\(TEMPLATE\) \{[^\}]*\})}]
+  set fall_pattern [string map [list TEMPLATE $template] {(fall_transition\(TEMPLATE\) \{[^\}]*\})}]
+  if {$template eq "" || ![regexp {index_1\("([^"]+)"\)} $block -> loads]
+      || ![regexp $rise_pattern $block -> rise_transition]
+      || ![regexp $fall_pattern $block -> fall_transition]} {
     error "timing_view.tcl: $name arcs in $view not understood"
   }
 
@@ -148,12 +155,12 @@ foreach name $forwarded {
     "${indent}related_pin : \"clk_port\";" \
     "${indent}timing_sense : negative_unate;" \
     "${indent}timing_type : combinational;" \
-    "${indent}cell_rise(template_1) \{" \
+    "${indent}cell_rise($template) \{" \
     "${indent}  index_1(\"$loads\");" \
     "${indent}  values(\"[join $cell_rise {,}]\");" \
     "${indent}\}" \
     "${indent}$rise_transition" \
-    "${indent}cell_fall(template_1) \{" \
+    "${indent}cell_fall($template) \{" \
     "${indent}  index_1(\"$loads\");" \
     "${indent}  values(\"[join $cell_fall {,}]\");" \
     "${indent}\}" \

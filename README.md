@@ -85,7 +85,7 @@ project's own scripts on that run's extraction. A row that names another run say
 | Crossings and structure at the top | every crossing listed | every item passes | ECO 5 |
 | SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,016 cells | ECO 5, own script |
 | Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | ECO 5, `make check_scan_shift` |
-| Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane and on dqm.signoff_1's database |
+| Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane (dqm_lane.signoff_4) and on dqm.signoff_7's database |
 | Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass; rtl open as a fault of the command, its stand-in on the synthesized top passes) | dqm_lane.signoff_4, dqm.signoff_7 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
