@@ -596,8 +596,9 @@ into an input) and fails unless that read fails on both.
 
 The views were built and read back (10 of 10 items at each level, and the
 damaged lane view failing) on the lane of dqm_lane.signoff_4 and the top of
-dqm.signoff_7, with the parasitics of those runs. The views of the release
-come from ``make signoff`` on a clean checkout.
+dqm.signoff_7, with the parasitics of those runs. Release 1.0 built them
+again with ``make signoff`` on a clean checkout of commit b95a43d, from
+its own sign-off runs, and both read-backs passed there too.
 
 10. Open items
 ==============
@@ -612,11 +613,15 @@ Item                   Figure
 rtl check              Listed as a fault of the sign-off command: it finds registers
                        differing from the RTL in a routed netlist that it proves equal to
                        the synthesized one; its rtl and equiv checks on the synthesized
-                       top pass in its place (runs dqm.signoff_7, dqm.rtl_synth2)
+                       top pass in its place (runs dqm.signoff_7, dqm.rtl_synth2, and
+                       release 1.0's signoff.dqm and dqm.rtl_synth)
 clk_port skew          99.0 ps at SS over lanes and top, within the requirement's 100 ps
                        and over the specification's target of 80 ps (own script on
                        dqm.signoff_7's extraction)
-Release 1.0            Not made
+Release 1.0            Made from commit b95a43d by ``make signoff`` on a clean checkout:
+                       the lane SIGNOFF PASS, also with the release bars, the top
+                       SIGNOFF OPEN on the rtl check alone, so not signed off (run
+                       record "release 1.0")
 Power                  Measured in func at TT only
 =====================  ========================================================================
 

@@ -1116,7 +1116,8 @@ hierarchy, SLVT share, outline, utilization and channel widths, pin sides,
 scan shift through every chain, and a four-state simulation in which no
 control output is unknown after reset, run once with one rx_fclk held still.
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-the command and these scripts.
+the command and these scripts. At NUM_CORES 8 it takes about five hours
+(release 1.0), and it rebuilt the top's recorded databases byte for byte.
 
 The mutants that no run catches are listed in the following table, by their
 numbers in runs bench.lane_mut1 (lane) and bench.top_mut3 (top), with the

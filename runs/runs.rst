@@ -36,6 +36,8 @@ top route 8, ECO 2  dqm       sign-off     0.0       0          +10.1 (FF)   0  
 top route 8, ECO 3  dqm       sign-off     0.0       0          -21.5 (FF)   0         0       5,299
 top route 8, ECO 4  dqm       sign-off     -0.14     -0.14      +8.2 (SS)    0         0       5,299
 top route 8, ECO 5  dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
+release 1.0         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
+release 1.0         dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -133,3 +135,6 @@ The records are:
   chain above the lanes, the wide piece patch, the open check and the
   setup derate of the last ECO stage, with sign-off runs dqm.signoff_5 to
   dqm.signoff_7 and the own scripts.
+* release 1.0: "Run record: release 1.0", ``make signoff`` on a clean
+  clone of commit b95a43d, the databases it rebuilt, its sign-off runs
+  and the per-lane report.

@@ -39,7 +39,19 @@ the command (`tool:` in `signoff/pending`, see the weaknesses below); the
 command's rtl and equiv checks on the synthesized top stand in for it and
 pass. Every own script passes on dqm.signoff_7's extraction, the clk_port
 skew over lanes and top with 99.0 ps at SS against the requirement's
-100 ps. Release 1.0 has not been made.
+100 ps.
+
+Release 1.0 is the `make signoff NUM_CORES=8` run on a clean clone of
+commit b95a43d with an empty `build/` (run record "release 1.0"). It
+took five hours, of which the two levels' flows took 3 h 52 min, and the
+top's databases came out byte for byte those that dqm.signoff_7 judged.
+Its sign-off runs give the same verdicts and figures. The lane is SIGNOFF
+PASS, and SIGNOFF PASS again with the release bars (run
+dqm_lane.release_1). The top is SIGNOFF OPEN on the rtl check alone.
+Since only SIGNOFF PASS signs off, `make signoff` ends failing on its
+sign-off step of the top, and release 1.0 is not signed off. Every other
+step passed, the views and the own scripts included, and every figure in
+the table below holds for release 1.0 unchanged.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -85,8 +97,8 @@ project's own scripts on that run's extraction. A row that names another run say
 | Crossings and structure at the top | every crossing listed | every item passes | ECO 5 |
 | SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,016 cells | ECO 5, own script |
 | Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | ECO 5, `make check_scan_shift` |
-| Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane (dqm_lane.signoff_4) and on dqm.signoff_7's database |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass; rtl open as a fault of the command, its stand-in on the synthesized top passes) | dqm_lane.signoff_4, dqm.signoff_7 |
+| Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane (dqm_lane.signoff_4) and on dqm.signoff_7's database, and again in release 1.0 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass; rtl open as a fault of the command, its stand-in on the synthesized top passes) | dqm_lane.signoff_4, dqm.signoff_7; the same in release 1.0, where the lane also passes with the release bars |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
@@ -134,7 +146,8 @@ weaknesses are known:
   without a partner, where the RTL names `u_queue_mgr.count[23][2]` and
   the netlist `u_queue_mgr.count[0][16]`, while the same command proves
   each of those netlists equal to the synthesized netlist (runs
-  dqm.rtl_r7b, dqm.rtl_retry1). In its place, the command's rtl and equiv
+  dqm.rtl_r7b, dqm.rtl_retry1, dqm.rtl_retry2 and release 1.0's
+  signoff.dqm). In its place, the command's rtl and equiv
   checks judge the synthesized top with its scan chains (`make signoff`
   step `rtl_synth`): both pass (run dqm.rtl_synth2), so the routed netlist
   equals the RTL through the synthesized netlist, in functional mode.
@@ -184,6 +197,6 @@ Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module
 | `make check_parasitics` | The worst setup paths of the routed top on the flow's and on sign-off's parasitics |
 | `make checks_selftest` | Each own measurement script run once on a bad input, which must fail |
 | `make check_scan_shift` | Scan shift simulation through every chain of both levels |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level, its rtl and equiv checks on the synthesized top in place of the rtl check of the routed top, and every own script, and lists what failed (hours, outside CI) |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level, its rtl and equiv checks on the synthesized top in place of the rtl check of the routed top, and every own script, and lists what failed (about five hours at NUM_CORES 8, outside CI) |
 
 The test command is `make ci`.
