@@ -255,23 +255,39 @@ module dqm_flit_packer
       spill      <= '0;
       planned    <= '0;
       plan_line  <= 1'b0;
-      for (int k = 0; k < FLIT_SLOTS; k++) begin
-        plan_fmt[k]    <= FMT_EMPTY;
-        plan_header[k] <= '0;
-        plan_old[k]    <= '0;
-        plan_new[k]    <= '0;
-      end
     end else if (advance) begin
       spill      <= next_spill;
       planned    <= placed_count;
       plan_line  <= data_placed;
-      for (int k = 0; k < FLIT_SLOTS; k++) begin
-        plan_fmt[k]    <= next_fmt[k];
-        plan_header[k] <= next_header[k];
-        plan_old[k]    <= next_old[k];
-        plan_new[k]    <= next_new[k];
+    end
+  end
+
+  // Each slot's plan is a register of its own rather than an array entry,
+  // so that synthesis keeps the slot index in its name.
+  for (genvar k = 0; k < FLIT_SLOTS; k++) begin : g_plan
+    logic [FMT_BITS-1:0]    fmt;
+    logic [QUEUE_DEPTH-1:0] header;
+    logic [DATA_SLOTS-1:0]  old_part;
+    logic [DATA_SLOTS-1:0]  new_part;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fmt      <= FMT_EMPTY;
+        header   <= '0;
+        old_part <= '0;
+        new_part <= '0;
+      end else if (advance) begin
+        fmt      <= next_fmt[k];
+        header   <= next_header[k];
+        old_part <= next_old[k];
+        new_part <= next_new[k];
       end
     end
+
+    assign plan_fmt[k]    = fmt;
+    assign plan_header[k] = header;
+    assign plan_old[k]    = old_part;
+    assign plan_new[k]    = new_part;
   end
 
   // The waiting list, with the arriving message behind it, moves up by the
@@ -287,22 +303,30 @@ module dqm_flit_packer
       waiting <= waiting + COUNT_BITS'(send_valid) - taken;
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < WAIT_LIMIT; k++) begin
+  for (genvar k = 0; k < WAIT_LIMIT; k++) begin : g_queued
+    logic [1:0]            msg_class;
+    logic [PTR_BITS-1:0]   line;
+    logic [INDEX_BITS-1:0] index;
+
+    always_ff @(posedge clk) begin
       for (int shift = 0; shift < CANDIDATES + 1; shift++) begin
         if (int'(taken) == shift) begin
           if (k + shift < int'(waiting)) begin
-            queued_class[k] <= queued_class[(k + shift) % WAIT_LIMIT];
-            queued_line[k]  <= queued_line[(k + shift) % WAIT_LIMIT];
-            queued_index[k] <= queued_index[(k + shift) % WAIT_LIMIT];
+            msg_class <= queued_class[(k + shift) % WAIT_LIMIT];
+            line      <= queued_line[(k + shift) % WAIT_LIMIT];
+            index     <= queued_index[(k + shift) % WAIT_LIMIT];
           end else begin
-            queued_class[k] <= send_class;
-            queued_line[k]  <= send_entry;
-            queued_index[k] <= write_index;
+            msg_class <= send_class;
+            line      <= send_entry;
+            index     <= write_index;
           end
         end
       end
     end
+
+    assign queued_class[k] = msg_class;
+    assign queued_line[k]  = line;
+    assign queued_index[k] = index;
   end
 
   // line register for the spill

@@ -351,9 +351,14 @@ module dqm_queue_mgr
     end
   end
 
-  // head and tail update
+  // Head, tail and tag are registers of each queue's own rather than entries
+  // of an array, because synthesis packs an array of registers into wide
+  // words whose names lose the queue index.
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
-    logic restart;
+    logic                restart;
+    logic [PTR_BITS-1:0] head;
+    logic [PTR_BITS-1:0] tail;
+    logic [TAG_BITS-1:0] tag;
 
     assign restart = push[queue] && (!q_valid[queue] || (pop[queue] && single[queue]));
 
@@ -368,20 +373,24 @@ module dqm_queue_mgr
 
     always_ff @(posedge clk) begin
       if (restart) begin
-        q_head[queue]    <= wr_entry;
-        q_tag[queue]     <= wr_tag;
+        head             <= wr_entry;
+        tag              <= wr_tag;
         q_blocked[queue] <= wr_blocked;
       end else if (pop[queue]) begin
-        q_head[queue]    <= behind_entry;
-        q_tag[queue]     <= behind_tag;
+        head             <= behind_entry;
+        tag              <= behind_tag;
         q_blocked[queue] <= behind_blocked;
       end
     end
 
     always_ff @(posedge clk) begin
       if (push[queue])
-        q_tail[queue] <= wr_entry;
+        tail <= wr_entry;
     end
+
+    assign q_head[queue] = head;
+    assign q_tail[queue] = tail;
+    assign q_tag[queue]  = tag;
   end
 
   // The arbiter sends the popped head's entry along with the grant.
@@ -397,7 +406,6 @@ module dqm_queue_mgr
 
   // A blocked head may leave once its lane has released its tag. The released
   // bit is cleared when the tag's retire goes out.
-  logic [ORDER_ENTRIES-1:0] released [LANES];
   logic [LANES-1:0]         retire_next;
   logic [TAG_BITS-1:0]      retire_tag_next [LANES];
 
@@ -406,6 +414,7 @@ module dqm_queue_mgr
     localparam int DAT_QUEUE = int'(CLASS_DAT) * LANES + lane;
     localparam int RSP_QUEUE = int'(CLASS_RSP) * LANES + lane;
 
+    logic [ORDER_ENTRIES-1:0] released;
     logic [ORDER_ENTRIES-1:0] set_bits;
     logic [ORDER_ENTRIES-1:0] clear_bits;
     logic                     req_released;
@@ -416,13 +425,13 @@ module dqm_queue_mgr
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        released[lane] <= '0;
+        released <= '0;
       else
-        released[lane] <= (released[lane] & ~clear_bits) | set_bits;
+        released <= (released & ~clear_bits) | set_bits;
     end
 
-    assign req_released = |(released[lane] & (ORDER_ENTRIES'(1) << q_tag[REQ_QUEUE]));
-    assign dat_released = |(released[lane] & (ORDER_ENTRIES'(1) << q_tag[DAT_QUEUE]));
+    assign req_released = |(released & (ORDER_ENTRIES'(1) << q_tag[REQ_QUEUE]));
+    assign dat_released = |(released & (ORDER_ENTRIES'(1) << q_tag[DAT_QUEUE]));
 
     // a queue in its pop stage still shows the old head
     assign ready_req[lane] = q_valid[REQ_QUEUE] && !pop[REQ_QUEUE] && (!q_blocked[REQ_QUEUE] || req_released);
@@ -452,7 +461,8 @@ module dqm_queue_mgr
 
   // count[q] holds the credits of queue q that are with the lane, its tile or
   // a message still in the block. It falls when the message is transferred
-  // at the north pins.
+  // at the north pins. Each count is a register in g_credit, as the heads
+  // are in g_queue.
   logic [COUNT_BITS-1:0] count [QUEUES];
   logic [2:0]            released_count [QUEUES];
   logic [QUEUES-1:0]     reserve_want;
@@ -476,8 +486,9 @@ module dqm_queue_mgr
     localparam int  LANE     = queue % LANES;
     localparam bit  IS_DATA  = (queue / LANES) == int'(CLASS_DAT);
 
-    logic needs_hdr;
-    logic needs_line;
+    logic [COUNT_BITS-1:0] credits;
+    logic                  needs_hdr;
+    logic                  needs_line;
 
     always_comb begin
       released_count[queue] = '0;
@@ -500,10 +511,12 @@ module dqm_queue_mgr
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        count[queue] <= '0;
+        credits <= '0;
       else
-        count[queue] <= count[queue] + COUNT_BITS'(give[queue]) - COUNT_BITS'(released_count[queue]);
+        credits <= credits + COUNT_BITS'(give[queue]) - COUNT_BITS'(released_count[queue]);
     end
+
+    assign count[queue] = credits;
   end
 
   // One pool credit a cycle. Requests and data of a lane take pool credits in
@@ -601,10 +614,26 @@ module dqm_queue_mgr
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_use
+    logic [POOL_BITS-1:0] hdr_held;
+    logic [POOL_BITS-1:0] line_held;
+
     assign lane_hdr_use[lane] = above_share(count[int'(CLASS_REQ)*LANES + lane], RESERVED_HDR_COUNT)
                               + above_share(count[int'(CLASS_RSP)*LANES + lane], RESERVED_HDR_COUNT)
                               + above_share(count[int'(CLASS_DAT)*LANES + lane], RESERVED_HDR_COUNT);
     assign lane_line_use[lane] = above_share(count[int'(CLASS_DAT)*LANES + lane], RESERVED_LINE_COUNT);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hdr_held  <= '0;
+        line_held <= '0;
+      end else begin
+        hdr_held  <= lane_hdr_use[lane];
+        line_held <= lane_line_use[lane];
+      end
+    end
+
+    assign lane_hdr_held[lane]  = hdr_held;
+    assign lane_line_held[lane] = line_held;
   end
 
   always_comb begin
@@ -635,10 +664,6 @@ module dqm_queue_mgr
       pool_line_used    <= '0;
       hdr_recent        <= '0;
       line_recent       <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_hdr_held[lane]  <= '0;
-        lane_line_held[lane] <= '0;
-      end
     end else begin
       grant_req         <= give[int'(CLASS_REQ)*LANES +: LANES];
       grant_rsp         <= give[int'(CLASS_RSP)*LANES +: LANES];
@@ -647,10 +672,6 @@ module dqm_queue_mgr
       pool_line_used    <= line_use_sum;
       hdr_recent        <= {hdr_recent[0], pool_hdr_taken};
       line_recent       <= {line_recent[0], pool_line_taken};
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_hdr_held[lane]  <= lane_hdr_use[lane];
-        lane_line_held[lane] <= lane_line_use[lane];
-      end
     end
   end
 
