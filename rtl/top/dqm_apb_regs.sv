@@ -124,6 +124,9 @@ module dqm_apb_regs
     APB_WAIT
   } apb_state_t;
 
+  // The state keeps its own two-bit code through synthesis, so that its flops
+  // carry the names of the RTL instead of a one-hot recoding.
+  (* fsm_encoding = "none" *)
   apb_state_t apb_state;
   apb_state_t apb_state_next;
   logic       start;
