@@ -38,6 +38,7 @@ top route 8, ECO 4  dqm       sign-off     -0.14     -0.14      +8.2 (SS)    0  
 top route 8, ECO 5  dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
 release 1.0         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
 release 1.0         dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
+top names 1         dqm       placement    --        --         --           --        --      4,884
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -89,6 +90,10 @@ BUFx12f under each link clock gate in place of the tree builder's three,
 taken to global route in a scratch build; its record is section 6 of top
 route 4's.
 
+Top names 1 is the top with its register arrays renamed, taken only to
+global placement for the rtl check. Its area is the placer's standard-cell
+area at the start of global placement, and its timing was not read.
+
 The records are:
 
 * lane placement 1: "Run record: lane synthesis and placement", the first
@@ -138,3 +143,6 @@ The records are:
 * release 1.0: "Run record: release 1.0", ``make signoff`` on a clean
   clone of commit b95a43d, the databases it rebuilt, its sign-off runs
   and the per-lane report.
+* top names 1: "Run record: top register names and the rtl check", the
+  top's register arrays as one named register per entry and the rtl check
+  on the placed top.
