@@ -307,6 +307,8 @@ APB read of a clk_port register       The value is taken in one clk_port cycle b
                                       that it held in that span.
 LANE_ERR i clear and an error of      The clear wins, and that error is not counted. An error
 lane i in the same clk_port cycle     in any later cycle is counted.
+FLITS clear and a flit transferred    As given in section 9.1 (revision 2 only)
+in the same clk_port cycle
 port_rst_n or presetn against         As given in section 12
 traffic
 ====================================  ============================================================
@@ -344,8 +346,8 @@ not read ``penable``. Registers marked pclk answer with no wait state. Registers
 clk_port are reached through a handshake into clk_port, with at most 8 wait
 states, and an access to them while the clk_port logic is in reset ends with
 ``pslverr`` = 1, with no effect. An access to an unmapped address ends with
-``pslverr`` = 1. Writes to read-only registers are ignored. The map is given in
-the following table.
+``pslverr`` = 1. Writes to read-only registers are ignored. The map of the
+released design, revision 1 of the interface, is given in the following table.
 
 =========  ============  ======  ============  =========  ===========================================
 Address    Name          Access  Reset         Domain     Fields
@@ -366,6 +368,36 @@ Address    Name          Access  Reset         Domain     Fields
 ``STATUS[0]`` is synchronized into pclk and may lag the reset by 3 pclk cycles.
 ``FREE`` counts the shared pool only. It reads its reset value until the
 first pool credit is granted, which follows a port reset within a few cycles.
+
+9.1 Revision 2 (functional ECO 1)
+---------------------------------
+
+Revision 2 of the interface is made by functional ECO 1. It changes ``ID`` and
+``FLITS`` only, as given in the following table, and every other register,
+port, clock and mode stays as in revision 1. Software tells the two revisions
+apart by ``ID``.
+
+=========  ============  ======  ============  =========  ===========================================
+Address    Name          Access  Reset         Domain     Fields
+=========  ============  ======  ============  =========  ===========================================
+0x000      ID            RO      0x44514D02    pclk       Block identifier
+0x01C      FLITS         RO/W    0x00000000    clk_port   [31:0] flits transferred since the last
+                                                          clear or port reset, wrapping. A write of
+                                                          any value clears the count.
+=========  ============  ======  ============  =========  ===========================================
+
+A write of ``FLITS`` passes the clk_port handshake like a ``LANE_ERR`` clear,
+with the same wait states and the same error response while the clk_port
+logic is in reset. The clear acts in the clk_port cycle in which the write is
+performed. A flit transferred in that same cycle is not counted, and
+a flit transferred in any later cycle is.
+
+The first read after a clear returns the number of flits transferred after
+the clear's cycle and before the cycle in which the read takes its value. It
+is 0 when no flit was transferred in between, and never includes a flit from
+before the clear. A read and a clear are performed at the same point of the
+handshake, so with a flit transferred in every cycle, a read whose setup phase
+ends n clk_port cycles after that of the clear returns n - 1.
 
 10. Lane partition ports
 ========================
