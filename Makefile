@@ -12,6 +12,7 @@ SCRATCH   := build/checks
 -include flow/dqm.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
