@@ -21,7 +21,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 # ----------------------------------------------------------------------------
 # Landing checks, as .ci/run calls them
 # ----------------------------------------------------------------------------
-ci: function xprop floorplan_check early
+ci: function xprop floorplan_check early eco_function
 
 # Bench, coverage and mutants at both levels; the lane is tested in place by
 # the top's bench, so its mutants are drawn from the lane's RTL alone.

@@ -176,6 +176,7 @@ weaknesses are known:
 | `flow/` | OpenROAD-flow-scripts configuration and hooks of both levels |
 | `scripts/` | Own measurements (floorplan and scan targets, skew, Vt share, flat timing, pictures) |
 | `signoff/` | Sign-off configurations and the locked limits |
+| `eco/` | Functional ECO 1 (interface revision 2) as a patch of the RTL, testbench and model, applied to a copy |
 | `runs/` | Run records and layout pictures |
 | `tests/` | Test inputs written for the project (`cases/`) and the four-state simulation |
 
@@ -189,8 +190,9 @@ Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks, run by `.ci/run`: bench, coverage and mutants at both levels, the four-state simulation, the lane flow through global placement with its constraint, supply and macro checks, the floorplan and scan check (also shown failing on a damaged database), and `signoff --early` on the placed lane and the top's synthesized netlist |
+| `make ci` | The landing checks, run by `.ci/run`: bench, coverage and mutants at both levels and of functional ECO 1's patched design, the four-state simulation, the lane flow through global placement with its constraint, supply and macro checks, the floorplan and scan check (also shown failing on a damaged database), and `signoff --early` on the placed lane and the top's synthesized netlist |
 | `make model` | Protocol models in rumur (outside CI) |
+| `make eco_source`, `make eco_function` | Functional ECO 1: the released sources copied to `build/eco1/src` and patched, then bench, coverage and mutants of the copy with `signoff/dqm_eco1.toml` |
 | `make lane_final`, `make lane_abstract` | Lane flow to GDS, with the shift hold ECO on the routed lane, and its LEF and Liberty per corner |
 | `make top_synth` to `make top_final` | Top-level flow: synthesis, placement, tree, global and detailed routing (with the cluster tap, hold ECO and last ECO stages), the check that no routed net is open, GDS |
 | `make views` | Hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode) into `build/views/`, read back against the RTL ports |
