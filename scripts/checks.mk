@@ -12,7 +12,7 @@
 # database, with parasitics from CHECK_LANE_DB_SPEF or else estimated. top
 # measures the flat top from the final netlists and SPEF that sign-off writes
 # for each level, with the lane's SPEF read once for each lane instance.
-# {corner} in a SPEF path stands for SS or FF.
+# {corner} in a SPEF path stands for SS, TT or FF.
 CHECK_SCOPE         ?= lane
 CHECK_OUT           ?= build/checks
 CHECK_STAGES        := 3_3_place_gp 3_place 4_cts 5_route 6_final

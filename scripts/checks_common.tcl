@@ -131,14 +131,15 @@ proc session_end {} {
 # parasitics from CHECK_SPEF or else estimated from placement. The flat top is
 # read from the final netlists of both levels (CHECK_NETLISTS, top first, with
 # CHECK_TOP naming the top module), with the top's SPEF and the lane's SPEF
-# read once for each lane instance. "{corner}" in a path stands for SS or FF.
+# read once for each lane instance. "{corner}" in a path stands for SS, TT
+# or FF.
 
 proc corner_path {path} {
   return [string map [list "{corner}" $::env(CHECK_CORNER)] $path]
 }
 
 # The same NLDM views as the flow's WC (SS) and BC (FF) lists, in all three
-# flavours.
+# flavours, and their typical (TT) twins.
 proc corner_libraries {corner} {
   set directory [file join $::check_platform lib NLDM]
   set files {}
@@ -167,8 +168,8 @@ proc load_design {} {
   # sign-off reads it.
   unset -nocomplain ::env(LANE_SCAN_EN_FREE)
   set corner $::env(CHECK_CORNER)
-  if {$corner ni {SS FF}} {
-    error "CHECK_CORNER is '$corner', not SS or FF"
+  if {$corner ni {SS TT FF}} {
+    error "CHECK_CORNER is '$corner', not SS, TT or FF"
   }
 
   # The kit's views put timing groups on output ports, which is harmless.
