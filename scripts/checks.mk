@@ -98,13 +98,15 @@ check_parasitics:
 # ----------------------------------------------------------------------------
 # Each check runs once on a bad input and must fail on the row that the
 # damage targets: one capture flop's data, one tx_credit bit and one
-# clk_port flop's clock delayed by two hold buffers, two fifths of the lane's logic cells
-# swapped to SLVT, a hold margin that no design meets, and a scan chain
-# with two scan inputs swapped or one scan enable tied low. The clock check
-# is forced to propagate the clocks, so that it measures even a database
-# without a tree. The parasitics check compares sign-off's SPEF with itself
-# while one tx_credit pin is delayed in the sign-off session, and needs the
-# routed top and the top's sign-off run.
+# clk_port flop's clock delayed by two hold buffers, 300 fF on the output
+# of one clock gate, two fifths of the lane's logic cells swapped to SLVT,
+# a hold margin that no design meets, and a scan chain with two scan inputs
+# swapped or one scan enable tied low. The clock check is forced to
+# propagate the clocks, so that it measures even a database without a tree.
+# The tree slew row must name the loaded gate as its worst pin, so that it
+# shows the damage whatever else is over the limit. The parasitics check
+# compares sign-off's SPEF with itself while one tx_credit pin is delayed in
+# the sign-off session, and needs the routed top and the top's sign-off run.
 CHECK_SELFTEST := $(CHECK_OUT)/selftest
 CHECK_LANE_RUN  = CHECK_OUT=$(CHECK_SELFTEST) CHECK_THREADS=$(NUM_CORES) CHECK_DB=$(CHECK_LANE_DB) CHECK_CORNERS=SS
 CHECK_SCAN_RUN  = CHECK_OUT=$(CHECK_SELFTEST) CHECK_THREADS=$(NUM_CORES) CHECK_SCAN_LEVELS=dqm_lane \
@@ -121,6 +123,11 @@ checks_selftest:
 	! $(CHECK_LANE_RUN) CHECK_DAMAGE=tests/cases/delay_damage.tcl DAMAGE_CELL='u_line_asm.gen_line*' DAMAGE_PIN=CLK \
 	  CHECK_CLOCKS=propagated openroad -no_init -no_splash -exit scripts/clock_skew.tcl > $(CHECK_SELFTEST)/clock_skew.rpt
 	grep -q "^FAIL  clk_port_skew dqm_lane SS " $(CHECK_SELFTEST)/clock_skew.rpt
+	! $(CHECK_LANE_RUN) CHECK_OUT=$(CHECK_SELFTEST)/clock_slew CHECK_DAMAGE=tests/cases/clock_load_damage.tcl \
+	  DAMAGE_CELL=u_rx.u_rsp_fifo.u_read_gate.u_icg \
+	  openroad -no_init -no_splash -exit scripts/clock_skew.tcl > $(CHECK_SELFTEST)/clock_slew.rpt
+	grep -q "^FAIL  clock_tree_slew dqm_lane SS .* at u_rx.u_rsp_fifo.u_read_gate.u_icg/GCLK," \
+	  $(CHECK_SELFTEST)/clock_slew.rpt
 	! $(CHECK_LANE_RUN) CHECK_DAMAGE=tests/cases/vt_damage.tcl \
 	  openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(CHECK_SELFTEST)/vt_share.rpt
 	grep -q "^FAIL  slvt_share dqm_lane " $(CHECK_SELFTEST)/vt_share.rpt
