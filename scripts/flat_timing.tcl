@@ -31,6 +31,18 @@ if {![info exists ::env(CHECK_SESSION)]} {
       [dict get $figures setup_wns] [dict get $figures setup_tns] \
       [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures endpoints]]
   }
+
+  puts ""
+  puts [format "%-6s %-7s %14s  %-22s %s" Mode Corner "Reg-to-reg WNS" Clock Path]
+  dict for {key figures} $report {
+    lassign [split $key /] mode corner
+    if {[dict exists $figures register_setup]} {
+      puts [format "%-6s %-7s %11.1f ps  %-22s %s to %s" $mode $corner [dict get $figures register_setup] \
+        [dict get $figures register_clock] [dict get $figures register_start] [dict get $figures register_end]]
+    } elseif {$mode eq "func"} {
+      puts [format "%-6s %-7s %14s" $mode $corner "no figures"]
+    }
+  }
   puts ""
   dict for {key figures} $report {
     if {[dict exists $figures basis]} {
@@ -119,6 +131,57 @@ if {[catch {
   }
   report_checks -path_delay max -format full_clock_expanded -digits 1
   report_checks -path_delay min -format full_clock_expanded -digits 1
+
+  # ==========================================================================
+  # Register to register setup
+  # ==========================================================================
+  # Flops and register files start and end these paths and latches do not,
+  # so a scan lockup latch that borrows cannot hide the flops' own margin.
+  # Recovery at asynchronous pins is not a setup check and is left out.
+  if {$mode eq "func"} {
+    set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeregfile*"]
+    set starts [concat [all_registers -edge_triggered -clock_pins] $macros]
+    set ends   [concat [all_registers -edge_triggered -data_pins] $macros]
+    set worst_end ""
+    foreach path_end [find_timing_paths -from $starts -to $ends -path_delay max \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      if {[$path_end check_role] ne "setup"} {
+        continue
+      }
+      if {$worst_end eq "" || [$path_end slack] < [$worst_end slack]} {
+        set worst_end $path_end
+      }
+    }
+    if {$worst_end eq ""} {
+      session_result register_setup 0 "no constrained setup path between edge-triggered registers"
+    } else {
+      set path      [$worst_end path]
+      set start_pin [[$path start_path] pin]
+      set start     [get_full_name $start_pin]
+      set end       [get_full_name [$worst_end pin]]
+      set slack     [ps [$worst_end slack]]
+
+      set launch  [expr {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) [v^]} [$path tag] -> name] ? $name : "unclocked"}]
+      set capture [expr {[$worst_end target_clk] ne "NULL" ? [get_name [$worst_end target_clk]] : "unclocked"}]
+      set clock   [expr {$launch eq $capture ? $capture : "$launch to $capture"}]
+      if {[$worst_end is_path_delay]} {
+        append clock ", max delay"
+      }
+
+      if {![string is double -strict $slack] || abs($slack) > 1e15} {
+        session_result register_setup 0 "slack from $start to $end reads '$slack'"
+      } else {
+        session_figure register_setup $slack
+        session_figure register_clock $clock
+        session_figure register_start $start
+        session_figure register_end   $end
+        session_result register_setup [expr {$slack >= 0.0}] \
+          [format "WNS %.1f ps from %s to %s (%s)" $slack $start $end $clock]
+        report_checks -path_delay max -through $start_pin -to [$worst_end pin] \
+          -format full_clock_expanded -digits 1
+      }
+    }
+  }
 } message]} {
   puts $::errorInfo
   session_result "session" 0 [lindex [split $message "\n"] 0]
