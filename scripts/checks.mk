@@ -100,13 +100,14 @@ check_parasitics:
 # damage targets: one capture flop's data, one tx_credit bit and one
 # clk_port flop's clock delayed by two hold buffers, 300 fF on the output
 # of one clock gate, two fifths of the lane's logic cells swapped to SLVT,
-# a hold margin that no design meets, and a scan chain with two scan inputs
-# swapped or one scan enable tied low. The clock check is forced to
-# propagate the clocks, so that it measures even a database without a tree.
-# The tree slew row must name the loaded gate as its worst pin, so that it
-# shows the damage whatever else is over the limit. The parasitics check
-# compares sign-off's SPEF with itself while one tx_credit pin is delayed in
-# the sign-off session, and needs the routed top and the top's sign-off run.
+# a hold margin and a setup margin that no design meets, and a scan chain
+# with two scan inputs swapped or one scan enable tied low. The clock check
+# is forced to propagate the clocks, so that it measures even a database
+# without a tree. The tree slew row must name the loaded gate as its worst
+# pin, so that it shows the damage whatever else is over the limit. The
+# parasitics check compares sign-off's SPEF with itself while one tx_credit
+# pin is delayed in the sign-off session, and needs the routed top and the
+# top's sign-off run.
 CHECK_SELFTEST := $(CHECK_OUT)/selftest
 CHECK_LANE_RUN  = CHECK_OUT=$(CHECK_SELFTEST) CHECK_THREADS=$(NUM_CORES) CHECK_DB=$(CHECK_LANE_DB) CHECK_CORNERS=SS
 CHECK_SCAN_RUN  = CHECK_OUT=$(CHECK_SELFTEST) CHECK_THREADS=$(NUM_CORES) CHECK_SCAN_LEVELS=dqm_lane \
@@ -134,6 +135,10 @@ checks_selftest:
 	! $(CHECK_LANE_RUN) CHECK_MODES=func CHECK_EXTRA_SDC=tests/cases/hold_uncertainty.sdc \
 	  openroad -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_SELFTEST)/flat_timing.rpt
 	grep -q "^FAIL  hold func_SS " $(CHECK_SELFTEST)/flat_timing.rpt
+	! $(CHECK_LANE_RUN) CHECK_OUT=$(CHECK_SELFTEST)/register_setup CHECK_MODES=func \
+	  CHECK_EXTRA_SDC=tests/cases/setup_uncertainty.sdc \
+	  openroad -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECK_SELFTEST)/register_setup.rpt
+	grep -q "^FAIL  register_setup func_SS " $(CHECK_SELFTEST)/register_setup.rpt
 	! $(CHECK_SCAN_RUN) DAMAGE_KIND=swap sta -no_init -no_splash -exit scripts/scan_shift.tcl \
 	  > $(CHECK_SELFTEST)/scan_swap.rpt
 	grep -q "^FAIL  scan_cover dqm_lane " $(CHECK_SELFTEST)/scan_swap.rpt
