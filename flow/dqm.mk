@@ -63,14 +63,15 @@ TOP_INPUTS_gpl       = $(TOP_STAMPS)/floorplan.sum flow/dqm/scan_stitch.tcl flow
 TOP_INPUTS_place     = $(TOP_STAMPS)/gpl.sum flow/dqm/resize.tcl flow/dqm_lane/supplies.tcl
 TOP_INPUTS_cts       = $(TOP_STAMPS)/place.sum $(addprefix flow/dqm/,clock_prep.tcl cts.tcl) \
                        flow/common/clock_cells.tcl \
-                       $(wildcard $(addprefix flow/dqm/,clock_taps.tcl scan_order.tcl)) $(TOP_SDC)
+                       $(wildcard $(addprefix flow/dqm/,clock_taps.tcl clock_tree.tcl scan_order.tcl)) $(TOP_SDC)
 TOP_INPUTS_grt       = $(TOP_STAMPS)/cts.sum $(addprefix flow/dqm/,grt.tcl clock_grt.tcl clock_taps.tcl)
 TOP_INPUTS_droute    = $(TOP_STAMPS)/grt.sum flow/dqm/droute_passes.tcl
-TOP_INPUTS_route     = $(TOP_STAMPS)/droute.sum $(addprefix flow/dqm/,eco.tcl eco_route.tcl clock_eco.tcl clock_taps.tcl clock_leaves.tcl) \
+TOP_INPUTS_route     = $(TOP_STAMPS)/droute.sum $(addprefix flow/dqm/,eco.tcl eco_route.tcl clock_eco.tcl clock_taps.tcl clock_leaves.tcl \
+                         setup_margin.tcl) \
                        flow/common/eco.tcl \
                        constraints/dqm_shift.sdc
 TOP_INPUTS_eco_last  = $(TOP_STAMPS)/route.sum $(addprefix flow/dqm/,eco_last.tcl eco_route.tcl eco_last_clock.tcl \
-                         clock_taps.tcl clock_leaves.tcl wide_pieces.py) \
+                         clock_taps.tcl clock_leaves.tcl wide_pieces.py setup_margin.tcl) \
                        flow/common/eco.tcl $(TOP_SDC) constraints/dqm_shift.sdc
 TOP_INPUTS_final     = $(TOP_STAMPS)/eco_last.sum $(TOP_LANE_GDS)
 

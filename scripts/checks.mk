@@ -169,7 +169,6 @@ SIGNOFF_STEPS := \
   top_final:lane_abstract \
   signoff_lane:lane_final \
   signoff_top:top_final \
-  rtl_synth:top_final \
   views:lane_abstract,top_final \
   flat_timing:lane_final,top_final \
   parasitics_top:top_final \
@@ -228,19 +227,6 @@ signoff_step_signoff_lane:
 signoff_step_signoff_top:
 	signoff run signoff/dqm.toml -j $(NUM_CORES) --out $(SIGNOFF_TOP_OUT)
 	$(SIGNOFF_VERDICT) $(SIGNOFF_TOP_OUT)/report.json
-
-# The rtl check of the routed top is listed as a fault of the command in
-# signoff/pending. In its place the command's rtl and equiv checks judge the
-# synthesized top with its scan chains (1_synth.odb): rtl against the RTL,
-# equiv against the synthesized netlist, which the top's own run proves the
-# routed netlist equal to. The step passes when both checks pass.
-SIGNOFF_RTL_SYNTH_OUT ?= $(SIGNOFF)/dqm.rtl_synth
-SIGNOFF_CHECKS_PASS = python3 -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; \
-  sys.exit(any(checks[name]['status'] != 'pass' for name in sys.argv[2:]))"
-
-signoff_step_rtl_synth:
-	signoff run signoff/dqm.toml --only rtl,equiv -D top_db=1_synth -j $(NUM_CORES) --out $(SIGNOFF_RTL_SYNTH_OUT)
-	$(SIGNOFF_CHECKS_PASS) $(SIGNOFF_RTL_SYNTH_OUT)/report.json rtl equiv
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -12,6 +12,11 @@ set insertion_limit {dqm 600.0 dqm_lane 230.0}
 set skew_limit      100.0
 set tree_slew_limit 150.0
 
+# Select and enable pins of the tree's cells carry no clock. They are held
+# to Liberty's limit, which sign-off cannot read inside a lane at the flat
+# level, since each lane is timed there from its own abstract.
+set liberty_slew_limit 320.0
+
 # Insertion and skew have limits at SS and FF only, so TT reads the tree
 # slew alone.
 set insertion_corners {SS FF}
@@ -228,10 +233,14 @@ if {[catch {
     set worst_pin       ""
     set worst_clock     0.0
     set worst_clock_pin ""
+    set worst_other     0.0
+    set worst_other_pin ""
     set over            0
+    set other_over      0
     set held            0
     set unread          {}
-    puts "Tree pins over [format %.0f $tree_slew_limit] ps:"
+    puts "Tree pins over [format %.0f $tree_slew_limit] ps that carry clk_port, or over\
+      [format %.0f $liberty_slew_limit] ps that do not:"
     foreach pin [dict keys $tree] {
       # Zero, or the timer's initial value, means the slew was never computed.
       set vertex [lindex [$pin vertices] 0]
@@ -241,8 +250,13 @@ if {[catch {
         lappend unread [get_full_name $pin]
         continue
       }
-      if {$slew > $tree_slew_limit} {
-        incr over
+      set clock_pin [dict exists $carrying $pin]
+      if {$slew > ($clock_pin ? $tree_slew_limit : $liberty_slew_limit)} {
+        if {$clock_pin} {
+          incr over
+        } else {
+          incr other_over
+        }
         set value [sta::pin_sim_logic_value $pin]
         if {$value in {0 1}} {
           incr held
@@ -254,9 +268,13 @@ if {[catch {
         set worst     $slew
         set worst_pin [get_full_name $pin]
       }
-      if {[dict exists $carrying $pin] && $slew > $worst_clock} {
+      if {$clock_pin && $slew > $worst_clock} {
         set worst_clock     $slew
         set worst_clock_pin [get_full_name $pin]
+      }
+      if {!$clock_pin && $slew > $worst_other} {
+        set worst_other     $slew
+        set worst_other_pin [get_full_name $pin]
       }
     }
 
@@ -269,12 +287,13 @@ if {[catch {
     session_figure slew/held  $held
     session_figure slew/clock $worst_clock
 
-    set detail [format "%.1f ps at %s, %d of %d pins over (%d held constant in this mode), limit %.0f" \
-      $worst $worst_pin $over [dict size $tree] $held $tree_slew_limit]
+    set detail [format "%.1f ps at %s, %d of %d clock pins over %.0f; select and enable pins %.1f ps at worst (%s), %d over %.0f" \
+      $worst_clock $worst_clock_pin $over [dict size $carrying] $tree_slew_limit \
+      $worst_other $worst_other_pin $other_over $liberty_slew_limit]
     if {$unread ne ""} {
       append detail ", [llength $unread] unreadable ([lindex $unread 0])"
     }
-    session_result "clock_tree_slew $level" [expr {$over == 0 && $unread eq ""}] $detail
+    session_result "clock_tree_slew $level" [expr {$over == 0 && $other_over == 0 && $unread eq ""}] $detail
   }
 } message]} {
   puts $::errorInfo

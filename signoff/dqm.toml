@@ -12,9 +12,8 @@ patience = 4
 lane_views   = "build/dqm_lane/abstract"
 lane_results = "build/dqm_lane/results/asap7/dqm_lane/base"
 lane_report  = "build/signoff/signoff.dqm_lane/report.json"
-# The database judged: the routed top, or with -D top_db=1_synth the
-# synthesized top with its scan chains, on which the rtl and equiv checks
-# stand in for the rtl check of the routed top (see signoff/pending).
+# The database judged: the routed top, or with -D top_db=STAGE an earlier
+# stage's database, for a check run alone (rtl on 3_3_place_gp, say).
 top_db       = "6_final"
 
 [files]

@@ -48,50 +48,6 @@ read_extraction $spef
 clock_report $block {slow fast} $::env(REPORTS_DIR)/clock_route_first.rpt "clk_port arrivals after routing, taps from global route"
 
 # ----------------------------------------------------------------------------
-# Late leaves
-# ----------------------------------------------------------------------------
-# The tree stage put BUFx2 delay cells ahead of early leaves, judged on
-# placement estimates. Routed, some of those leaves land over 100 ps after
-# their cluster's mean. Delay cells are taken out again, last first, from
-# every leaf whose mean arrival at SS each removal brings nearer to its
-# cluster's mean. Removing a cell needs no placement, so the fill is put in
-# afterwards as usual.
-proc trim_late_leaves {block} {
-  set changed {}
-  set removed 0
-  foreach cluster [clock_clusters $block] {
-    set cluster_mean [mean [lmap pin [cluster_sink_pins $block $cluster] {clock_arrival $pin slow max}]]
-    set trimmed 0
-    foreach leaf [cluster_leaves $block $cluster] {
-      lassign $leaf input pins
-      set time [mean [lmap pin $pins {clock_arrival $pin slow max}]]
-      while {1} {
-        set net [$input getNet]
-        set driver [net_driver_iterm $net]
-        if {$driver eq "" || [llength [$net getITerms]] != 2} break
-        set cell [$driver getInst]
-        if {![string match clkdly_* [$cell getName]]} break
-        set cell_delay [expr {[clock_arrival [sta::find_pin [$cell getName]/Y] slow max]
-                              - [clock_arrival [sta::find_pin [$cell getName]/A] slow max]}]
-        if {$time - $cell_delay < $cluster_mean - $cell_delay / 2.0} break
-        set upstream [[$cell findITerm A] getNet]
-        $input disconnect
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-        $input connect $upstream
-        dict set changed [$upstream getName] $upstream
-        set time [expr {$time - $cell_delay}]
-        incr trimmed
-      }
-    }
-    puts [format "Cluster %-7s mean %.1f ps at SS, %d delay cells removed from late leaves" $cluster $cluster_mean $trimmed]
-    incr removed $trimmed
-  }
-  puts "Delay cells removed: $removed"
-  return [dict values $changed]
-}
-
-# ----------------------------------------------------------------------------
 # Leaf buffers
 # ----------------------------------------------------------------------------
 # Moved buffers and their neighbours are legalized here. The nets of every
@@ -121,7 +77,8 @@ if {[llength $changed]} {
 # Taps
 # ----------------------------------------------------------------------------
 # The taps picked at global route stand unless the routed skew at SS or FF
-# is over 90 ps (the limit is 100 ps); route 5 read 77.2 ps and 72.8 ps.
+# is over 70 ps (the target is 80 ps, less the margin for a rebuild); route 5
+# read 77.2 ps and 72.8 ps.
 # The hold ECO that follows times the top on this extraction and then routes
 # the whole top again, so the changes here only edit the netlist and the
 # nets' rules, and a moved tap's nets lose their wires until that route.
@@ -140,7 +97,7 @@ proc routed_skews {file} {
 }
 
 set skews [routed_skews $::env(REPORTS_DIR)/clock_route_first.rpt]
-if {[tcl::mathfunc::max {*}[dict values $skews]] > 90.0} {
+if {[tcl::mathfunc::max {*}[dict values $skews]] > 70.0} {
   lappend changed {*}[lmap net [trim_late_leaves $block] {$net getName}]
   lappend changed {*}[lmap net [pick_cluster_taps $block {slow fast}] {$net getName}]
 } else {

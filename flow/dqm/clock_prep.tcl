@@ -52,7 +52,11 @@ puts "Clock pins detached for the tree: [llength $::detached_clock_pins]"
 # at the middle of the lane row, one at the middle of each group of four,
 # one at the middle of each pair and one driver above each lane's clk_port
 # pin. The nodes sit in the band above the lanes, where every branch of a
-# level has the same length.
+# level has the same length. Each leg from the middle to a side, about
+# 110 um, has a repeater halfway. Without it the legs read 173 and 145 ps of
+# slew at SS on route 8's extraction, and the west side's input came 11.6 ps
+# after the east side's, which put lanes 0 to 3 about 11 ps after lanes 4
+# to 7.
 set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set delay_buffer [$db findMaster BUFx2_ASAP7_75t_SL]
 
@@ -84,7 +88,9 @@ set nodes [list [list root 1 $root_net $port_x [expr {$port_y - int(3.0 * $dbu)}
                 [list middle 2 $middle_net $row_x $band_y]]
 foreach side {west east} group [list [lrange $lane_pins 0 3] [lrange $lane_pins 4 7]] {
   set side_x [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
-  set side_net [clock_buffer_at $block $clock_buffer clktrunk_$side $side_x $band_y $middle_net]
+  set feed_net [clock_buffer_at $block $clock_buffer clktrunk_${side}_feed \
+    [expr {($row_x + $side_x) / 2}] $band_y $middle_net]
+  set side_net [clock_buffer_at $block $clock_buffer clktrunk_$side $side_x $band_y $feed_net]
   lappend trunk_nets $side_net
   lappend nodes [list $side 3 $side_net $side_x $band_y]
   foreach pair [list [lrange $group 0 1] [lrange $group 2 3]] {
@@ -260,7 +266,7 @@ foreach sink $sinks {
   dict incr moved $cluster
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gate_nets [[$inst findITerm GCLK] getNet]
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 puts "Cluster sinks: $moved, clock gates [llength $gate_nets]"
@@ -287,18 +293,25 @@ odb::dbInst_destroy $port_mux
 odb::dbNet_destroy $old_root
 
 # ----------------------------------------------------------------------------
-# Tree builder below the roots
+# Trees below the roots
 # ----------------------------------------------------------------------------
-# With -clk_nets the builder leaves the trunk and the taps alone. A net behind
-# a clock gate is built only if it is listed.
-# The pclk tree is built as before, from its own mux.
-set clock_nets [dict values [dict map {cluster root} $::cluster_roots {lindex $root 0}]]
+# The clk_port clusters get trees of their own (clock_tree.tcl). The tree
+# builder's H-tree left the queue manager's flops on up to ten levels, 284 ps
+# below the cluster root at SS on placement estimates, and hung ten leaf
+# buffers over 120 um on one net, which reached 358 ps of slew at SS on a
+# rebuild. The pclk tree is left to the builder, from its own mux. With
+# -clk_nets the builder leaves the trunk, the taps and the own trees alone.
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set port_gates [lsort -unique $gate_nets]
+set pclk_gates {}
+set clock_nets {}
 foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
   set apb_root [[[$iterm getInst] findITerm Y] getNet]
   lappend clock_nets [$apb_root getName]
   foreach load [$apb_root getITerms] {
     if {[string match ICG* [[[$load getInst] getMaster] getName]] && [$load isInputSignal]} {
-      lappend gate_nets [[[$load getInst] findITerm GCLK] getNet]
+      lappend pclk_gates [[[[$load getInst] findITerm GCLK] getNet] getName]
     }
   }
 }
@@ -307,23 +320,29 @@ foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
 # tree. The builder put a BUFx12f and two leaf BUFx12f under each 13-flop
 # link gate, and the 384 of them stood among the link flops, where the router
 # left 39% of its markers (run record "top route 4"). The gate alone drove
-# its flops at 133 ps of slew at SS.
+# its flops at 133 ps of slew at SS. Larger gates of clk_port get a tree of
+# their own.
 set direct 0
-foreach net [lsort -unique $gate_nets] {
+foreach name [lsort -unique [concat $port_gates $pclk_gates]] {
+  set net [$block findNet $name]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend sinks $iterm
     }
   }
+  set gate [[$net getFirstOutput] getInst]
+  set name clkbuf_[string map {. _ \\ "" \[ _ \] _} [$gate getName]]
   if {[llength $sinks] > 16} {
-    lappend clock_nets [$net getName]
+    if {[$net getName] in $pclk_gates} {
+      lappend clock_nets [$net getName]
+    } else {
+      build_clock_tree $block $net $name
+    }
     continue
   }
   set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-  set gate [[$net getFirstOutput] getInst]
-  set name clkbuf_[string map {. _ \\ "" \[ _ \] _} [$gate getName]]
   set leaf [clock_buffer_at $block $clock_buffer $name \
     [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
   foreach iterm $sinks {
@@ -333,6 +352,11 @@ foreach net [lsort -unique $gate_nets] {
   incr direct
 }
 puts "Clock gates with one leaf buffer: $direct"
+
+foreach cluster [dict keys $::cluster_roots] {
+  set net [$block findNet [lindex [dict get $::cluster_roots $cluster] 0]]
+  build_clock_tree $block $net clkbuf_tree_$cluster
+}
 
 set ::env(CTS_ARGS) [list {*}$::env(CTS_ARGS) -clk_nets [join $clock_nets " "]]
 puts "Tree builder nets: [llength $clock_nets]"

@@ -65,7 +65,8 @@ proc lane_insertion {scene} {
 }
 
 proc lane_clock_pins {} {
-  return [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == dqm_lane" *] -filter "name == clk_port"]
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == dqm_lane" *] -filter "name == clk_port"]
+  return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
 }
 
 # Mean arrival at the lanes' flops: the pins' arrival plus the middle of the
@@ -147,36 +148,59 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Picks each cluster's tap so that its mean sink arrival meets the lanes'
-# mean in every scene given, by the least of the worst errors. Returns the
-# nets whose loads changed.
+# The lanes' flops from the pins' arrivals and the lane's own range: the
+# earliest, the mean and the latest, in one scene.
+proc lane_window {scene} {
+  lassign [lane_insertion $scene] early late
+  set times [lmap pin [lane_clock_pins] {clock_arrival $pin $scene max}]
+  return [list [expr {[tcl::mathfunc::min {*}$times] + $early}] \
+               [expr {[mean $times] + ($early + $late) / 2.0}] \
+               [expr {[tcl::mathfunc::max {*}$times] + $late}]]
+}
+
+# Picks each cluster's tap so that its sinks fall inside the lanes' window
+# in every scene given: the tap with the least spread of the lanes and the
+# cluster together in its worse scene, and of those the least mean error.
+# A cluster's cells scale more from FF to SS than the trunk's wire, so a
+# cluster centred at SS comes early at FF, and centring the mean alone
+# could leave its earliest sinks outside the window. Returns the nets whose
+# loads changed.
 proc pick_cluster_taps {block scenes} {
   set changed {}
   foreach cluster [clock_clusters $block] {
     set taps [cluster_taps $block $cluster]
     set current [cluster_tap $block $cluster]
     set pins [cluster_sink_pins $block $cluster]
+    set spreads {}
     set errors {}
     foreach scene $scenes {
+      lassign [lane_window $scene] lane_early lane_mean lane_late
       set arrivals [lmap pin $pins {clock_arrival $pin $scene max}]
-      set error [expr {[mean $arrivals] - [lane_target $scene]}]
       set tap_times [lmap tap $taps {
         clock_arrival [sta::find_pin [[[net_driver_iterm $tap] getInst] getName]/Y] $scene max
       }]
-      dict set errors $scene [lmap time $tap_times {
-        expr {$error + $time - [lindex $tap_times $current]}
+      set shifts [lmap time $tap_times {expr {$time - [lindex $tap_times $current]}}]
+      dict set errors $scene [lmap shift $shifts {expr {[mean $arrivals] + $shift - $lane_mean}}]
+      dict set spreads $scene [lmap shift $shifts {
+        expr {max($lane_late, [tcl::mathfunc::max {*}$arrivals] + $shift)
+              - min($lane_early, [tcl::mathfunc::min {*}$arrivals] + $shift)}
       }]
     }
     set best $current
-    set best_error 1e9
+    set best_cost {1e9 1e9}
     for {set tap 0} {$tap < [llength $taps]} {incr tap} {
-      set worst [tcl::mathfunc::max {*}[lmap scene $scenes {expr {abs([lindex [dict get $errors $scene] $tap])}}]]
-      if {$worst < $best_error} {
+      set cost [list \
+        [format %.1f [tcl::mathfunc::max {*}[lmap scene $scenes {lindex [dict get $spreads $scene] $tap}]]] \
+        [tcl::mathfunc::max {*}[lmap scene $scenes {expr {abs([lindex [dict get $errors $scene] $tap])}}]]]
+      if {[lindex $cost 0] < [lindex $best_cost 0]
+          || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
         set best $tap
-        set best_error $worst
+        set best_cost $cost
       }
     }
-    puts [format "Cluster %-7s tap %d of %d, error %s ps" $cluster $best [expr {[llength $taps] - 1}] \
+    puts [format "Cluster %-7s tap %d of %d, spread with the lanes %s ps, mean error %s ps" \
+      $cluster $best [expr {[llength $taps] - 1}] \
+      [join [lmap scene $scenes {format "%s %.1f" $scene [lindex [dict get $spreads $scene] $best]}] ", "] \
       [join [lmap scene $scenes {format "%s %+.1f" $scene [lindex [dict get $errors $scene] $best]}] ", "]]
     if {$best != $current} {
       set input [[$block findInst clkmux_$cluster] findITerm A1]
@@ -347,6 +371,105 @@ proc balance_cluster_leaves {block cluster step} {
 }
 
 # ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+# The tree stage put BUFx2 delay cells ahead of early leaves, judged on
+# placement estimates. Routed, some of those leaves land over 100 ps after
+# their cluster's mean. Delay cells are taken out again, last first, from
+# every leaf whose mean arrival at SS each removal brings nearer to its
+# cluster's mean. Removing a cell needs no placement, so the fill is put in
+# afterwards as usual.
+proc trim_late_leaves {block} {
+  set changed {}
+  set removed 0
+  foreach cluster [clock_clusters $block] {
+    set cluster_mean [mean [lmap pin [cluster_sink_pins $block $cluster] {clock_arrival $pin slow max}]]
+    set trimmed 0
+    foreach leaf [cluster_leaves $block $cluster] {
+      lassign $leaf input pins
+      set time [mean [lmap pin $pins {clock_arrival $pin slow max}]]
+      while {1} {
+        set net [$input getNet]
+        set driver [net_driver_iterm $net]
+        if {$driver eq "" || [llength [$net getITerms]] != 2} break
+        set cell [$driver getInst]
+        if {![string match clkdly_* [$cell getName]]} break
+        set cell_delay [expr {[clock_arrival [sta::find_pin [$cell getName]/Y] slow max]
+                              - [clock_arrival [sta::find_pin [$cell getName]/A] slow max]}]
+        if {$time - $cell_delay < $cluster_mean - $cell_delay / 2.0} break
+        set upstream [[$cell findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        dict set changed [$upstream getName] $upstream
+        set time [expr {$time - $cell_delay}]
+        incr trimmed
+      }
+    }
+    puts [format "Cluster %-7s mean %.1f ps at SS, %d delay cells removed from late leaves" $cluster $cluster_mean $trimmed]
+    incr removed $trimmed
+  }
+  puts "Delay cells removed: $removed"
+  return [dict values $changed]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk sides
+# ----------------------------------------------------------------------------
+# The two legs from the trunk's middle to its west and east sides are laid
+# alike, but the router gives them different wires: on route 8 the west
+# side's lanes took their clock about 11 ps after the east side's at SS. The
+# earlier side's repeater is swapped for a weaker buffer, the one that
+# leaves the smallest difference between the sides' mean lane pin arrivals
+# over the scenes given.
+proc balance_trunk_sides {block scenes} {
+  set db [ord::get_db]
+  set pins [lsort -integer -index 0 [lmap pin [lane_clock_pins] {
+    set lane [$block findInst [file dirname [get_full_name $pin]]]
+    list [lindex [$lane getLocation] 0] $pin
+  }]]
+  set west [lmap entry [lrange $pins 0 3] {lindex $entry 1}]
+  set east [lmap entry [lrange $pins 4 7] {lindex $entry 1}]
+  set feeds [dict create west [$block findInst clktrunk_west_feed] east [$block findInst clktrunk_east_feed]]
+  set strong [$db findMaster BUFx12f_ASAP7_75t_SL]
+  dict for {side feed} $feeds {
+    if {$feed eq "NULL"} {
+      error "balance_trunk_sides: no repeater on the $side leg"
+    }
+    $feed swapMaster $strong
+  }
+
+  set differences {}
+  foreach scene $scenes {
+    lappend differences [expr {[mean [lmap pin $west {clock_arrival $pin $scene max}]]
+                               - [mean [lmap pin $east {clock_arrival $pin $scene max}]]}]
+  }
+  puts "Trunk sides: west [join [lmap pin $west {get_full_name $pin}] " "], east [join [lmap pin $east {get_full_name $pin}] " "]"
+  set early [expr {[mean $differences] > 0 ? "east" : "west"}]
+  set feed [dict get $feeds $early]
+  set best ""
+  foreach name {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    $feed swapMaster [$db findMaster ${name}_ASAP7_75t_SL]
+    set errors {}
+    foreach scene $scenes {
+      lappend errors [expr {[mean [lmap pin $west {clock_arrival $pin $scene max}]]
+                            - [mean [lmap pin $east {clock_arrival $pin $scene max}]]}]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+    if {$best eq "" || $worst < $best_worst} {
+      set best $name
+      set best_worst $worst
+      set best_errors $errors
+    }
+  }
+  $feed swapMaster [$db findMaster ${best}_ASAP7_75t_SL]
+  puts [format "Trunk sides: west minus east %s ps before, %s ps with %s on the %s leg" \
+    [join [lmap value $differences {format %+.1f $value}] " / "] \
+    [join [lmap value $best_errors {format %+.1f $value}] " / "] $best $early]
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 # Lane flops are taken as the pin's arrival plus the lane's own range from
@@ -360,6 +483,7 @@ proc clock_report {block scenes file title} {
     set lane_times [lmap pin [lane_clock_pins] {clock_arrival $pin $scene max}]
     lappend lines [format "%-6s %-10s %6d %9.1f %9.1f %9.1f" $scene "lane pins" 8 \
       [tcl::mathfunc::min {*}$lane_times] [mean $lane_times] [tcl::mathfunc::max {*}$lane_times]]
+    lappend lines [format "%-6s %-10s %s" $scene "by lane" [join [lmap time $lane_times {format %.1f $time}] " "]]
     lappend lines [format "%-6s %-10s %6s %9.1f %9.1f %9.1f" $scene "lane flops" view \
       [expr {[tcl::mathfunc::min {*}$lane_times] + $lane_early}] \
       [expr {[mean $lane_times] + ($lane_early + $lane_late) / 2.0}] \

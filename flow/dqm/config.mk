@@ -129,6 +129,10 @@ export POST_PDN_TCL      = $(TOP_FLOW)/pins.tcl
 # were in (about 130 a square), and the detailed router's first pass left
 # 33,266 violations there and elsewhere.
 export PLACE_DENSITY     = 0.45
+
+# Slew is repaired to 80% of Liberty's limits (256 ps of 320 at SS). The
+# rebuild of release 1.0 moved one pin's slew by at least 42 ps, to 358 ps.
+export SLEW_MARGIN       = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL    = $(TOP_FLOW)/resize.tcl
@@ -167,7 +171,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/clock_grt.tcl
 # inputs, whose hold time is 50 ps at every corner, lacked 47 ns in all over
 # 627 pins, and 3,730 scan inputs lacked 46 ns, most of it the margin.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Setup is repaired to 15 ps, above the 13.1 ps by which a rebuild of
+# release 1.0 on another machine moved the latest clock sink. The ECO
+# rounds take it as 1.5% on every late delay (16.7 ps of a cycle), which
+# leaves the lockup latches' borrowing alone (setup_margin.tcl).
+export SETUP_SLACK_MARGIN = 15
+export TOP_SETUP_DERATE  = 1.015
 
 # The stage metrics are not read here, and each costs about half a minute.
 export SKIP_REPORT_METRICS = 1

@@ -17,34 +17,6 @@ proc net_driver {net} {
   return ""
 }
 
-# Nets below a root reached through buffers alone, so never behind a clock
-# gate, that clock at least one flop.
-proc leaf_nets {root_net} {
-  set leaves {}
-  set queue [list $root_net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set clocks_flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      } elseif {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set clocks_flops 1
-      }
-    }
-    if {$clocks_flops && [net_driver $net] ne ""} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -56,6 +28,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # the root net itself, they saw 90 ps of clock slew at TT.
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set leaf_pins {}
 set latch_buffers {}
@@ -94,58 +67,36 @@ estimate_parasitics -placement
 # Register file clocks
 # ----------------------------------------------------------------------------
 # Each register file clock pin loads 25 fF, as much as a leaf of 15 flops,
-# so every macro gets a buffer of its own beside its pins. The buffer hangs
-# on the net above the earliest ungated leaf within reach, so that it stands
-# level with the leaf buffers. Its own load puts the macro about 30 ps after
-# that leaf, near the median of the flops, and the 50 ps hold time of the
-# register file inputs is met with fewer buffers than on a median leaf.
-set reach 60.0
-set leaves_by_root {}
-foreach entry $leaf_pins {
-  lassign $entry inst_name pin root_name place
-  if {[dict exists $leaves_by_root $root_name]} continue
-  set leaves {}
-  foreach net [leaf_nets [$block findNet $root_name]] {
-    set driver [net_driver $net]
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
-    lassign [$driver_inst getLocation] x y
-    set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lappend leaves [list [[$driver_inst findITerm A] getNet] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $arrival]
-  }
-  if {![llength $leaves]} {
-    error "cts.tcl: no leaf buffer below $root_name"
-  }
-  dict set leaves_by_root $root_name $leaves
-}
-
+# so every macro gets a buffer of its own beside its pins. The buffers hang
+# under a bisection tree of their own on the cluster's root net, and the
+# delay cells of the cluster's leaves then bring the macros to the flops'
+# arrival. Hung on the earliest flop leaf within reach, as before, they
+# shared one net of 175 um with the row's flop leaves, and a rebuild of
+# release 1.0 clocked them at 337.0 to 369.1 ps at SS, ahead of every flop
+# of the top (from 359.3 ps).
 set clock_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set macro_nets {}
+set macro_buffers {}
 foreach entry $leaf_pins {
   lassign $entry inst_name pin root_name place
   set inst [$block findInst $inst_name]
   if {![dict exists $macro_nets $inst_name]} {
     lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
-    set best ""
-    foreach leaf [dict get $leaves_by_root $root_name] {
-      lassign $leaf parent x y arrival
-      set distance [expr {abs($x - double($pin_x) / $dbu) + abs($y - double($pin_y) / $dbu)}]
-      set cost [expr {$distance <= $reach ? $arrival : 1e6 + $distance}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $parent
-        set best_cost $cost
-      }
-    }
     set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_[string map {. _} $inst_name]"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
     set net [odb::dbNet_create $block "[$buffer getName]_out"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     dict set macro_nets $inst_name $net
+    dict lappend macro_buffers $root_name [list $buffer $pin_x $pin_y]
   }
   [$inst findITerm $pin] connect [dict get $macro_nets $inst_name]
+}
+dict for {root_name items} $macro_buffers {
+  set nodes {}
+  set top [tree_levels $block $clock_buffer clkbuf_macro_tree_[string map {clkroot_ ""} $root_name] $items 1 nodes]
+  tree_top_at_driver $top [$block findNet $root_name]
 }
 puts "Register file clock buffers: [dict size $macro_nets]"
 

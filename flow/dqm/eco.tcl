@@ -220,11 +220,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # each: 880 ps of slew at SS on route 5. repair_design leaves constant nets
 # alone, so the case analysis on test_mode is lifted for it, as at
 # placement.
+source [file join [file dirname [info script]] setup_margin.tcl]
 if {$step eq "func"} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -verbose
+  repair_setup_with_margin "ECO func"
 }
 repair_timing -hold -hold_margin $margin -verbose
 mend_hold $margin

@@ -154,8 +154,8 @@ if {$step ne "shift"} {
 # ============================================================================
 # The link gates' slow leaves are split where a clock pin reads over 55 ps
 # at SS on the flow's extraction (5 ps under sign-off's limit at TT, less
-# the 4 ps that SS adds), and scan_clk reaches the lanes through a chain of
-# buffers above them. The new cells are legalized, the changed nets lose
+# the 4 ps that SS adds), and scan_clk and test_mode reach the lanes
+# through a chain of buffers above them. The new cells are legalized, the changed nets lose
 # their wires and are routed over the kept ones.
 if {$step eq "clock"} {
   set cells_before [cell_masters $block]
@@ -163,7 +163,8 @@ if {$step eq "clock"} {
   remove_fillers
   global_route -start_incremental
   split_slow_leaves $block 55.0
-  chain_lane_scan_clk $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  chain_lane_pins $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] scan_clk
+  chain_lane_pins $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] test_mode
   report_changes "last clock" $cells_before $block
   set locations [inst_locations $block]
   place_changed_cells $block $cells_before
@@ -202,41 +203,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # slew all the same: on route 8 the route of the whole top left 22 scan
 # enable pins at up to 346 ps at SS.
 #
-# Setup is repaired with every late cell and net delay 0.5% longer than the
-# SDC's late derate. Sign-off's extraction reads the write grant's paths
-# slightly slower than the flow's: the round left them at 0.00 ps, and run
+# Setup is repaired against the flow's setup margin (setup_margin.tcl).
+# Sign-off's extraction also reads the write grant's paths slightly slower
+# than the flow's: with no margin the round left them at 0.00 ps, and run
 # dqm.signoff_6 read -0.14 ps on u_write_merge.u_stage[7].grant_hdr to
-# wr_line[7]. A derate leaves the lockup latches' borrowing at 0 ps, where
-# a setup margin would not. The SDC's own late derates are read from it
-# and set back before the hold repair.
-proc sdc_late_derates {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set derates {}
-  foreach kind {cell_delay net_delay} {
-    if {![regexp -line "^set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" $text -> value]} {
-      error "eco_last.tcl: no design-wide late $kind derate in $file"
-    }
-    dict set derates $kind $value
-  }
-  return $derates
-}
+# wr_line[7].
+source [file join [file dirname [info script]] setup_margin.tcl]
 
 if {$step eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  set derates [sdc_late_derates $::env(TOP_SDC_FILE)]
-  dict for {kind value} $derates {
-    set_timing_derate -late [expr {$value * 1.005}] -$kind
-  }
-  puts "ECO last func: late derates [dict map {kind value} $derates {expr {$value * 1.005}}] for the setup repair"
-  report_worst_slack -max -digits 2
-  repair_timing -setup -verbose
-  dict for {kind value} $derates {
-    set_timing_derate -late $value -$kind
-  }
+  repair_setup_with_margin "ECO last func"
 }
 repair_timing -hold -hold_margin $margin -verbose
 report_changes "last $step" $cells_before $block

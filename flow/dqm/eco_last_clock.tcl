@@ -82,12 +82,16 @@ proc split_slow_leaves {block limit} {
 # Each net that feeds the scan_clk pins of several lanes becomes a chain of
 # clock buffers, one above each lane's pin, in the order of the lanes'
 # distance from the net's driver: a buffer drives its lane's pin and the
-# next buffer. Returns the number of buffers added.
-proc chain_lane_scan_clk {block master} {
+# next buffer. test_mode gets the same chain. Its net from a BUFx24 to
+# lanes 4 to 7 reached the lanes' clock muxes (select pin B2) at up to
+# 678 ps at SS in the flat timing of release 1.0, over Liberty's 320 ps,
+# which neither level's sign-off reads, since each lane's own run drives
+# its pins from the SDC's driving cell. Returns the number of buffers added.
+proc chain_lane_pins {block master pin_name} {
   set by_net {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dqm_lane"} continue
-    set iterm [$inst findITerm scan_clk]
+    set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict lappend by_net [[$iterm getNet] getName] $iterm
   }
@@ -97,7 +101,7 @@ proc chain_lane_scan_clk {block master} {
     set net [$block findNet $name]
     set driver [net_driver_iterm $net]
     if {$driver eq ""} {
-      error "chain_lane_scan_clk: net $name has no driver"
+      error "chain_lane_pins: net $name has no driver"
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set ordered [lsort -integer -index 0 [lmap iterm $pins {
@@ -110,15 +114,15 @@ proc chain_lane_scan_clk {block master} {
       lassign [$iterm getAvgXY] found x y
       set lane [[$iterm getInst] getName]
       $iterm disconnect
-      set output [clock_buffer_at $block $master "scan_clk_${lane}_buffer" \
+      set output [clock_buffer_at $block $master "${pin_name}_${lane}_buffer" \
         [expr {$x - [$master getWidth] / 2}] [expr {$y + $dbu}] $input]
       $iterm connect $output
       set input $output
       incr added
-      puts [format "scan_clk to %s: buffer at (%.1f, %.1f) um" $lane \
+      puts [format "%s to %s: buffer at (%.1f, %.1f) um" $pin_name $lane \
         [expr {$x / double($dbu)}] [expr {($y + $dbu) / double($dbu)}]]
     }
   }
-  puts "scan_clk buffers added above the lanes: $added"
+  puts "$pin_name buffers added above the lanes: $added"
   return $added
 }
