@@ -142,6 +142,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+if {$step eq "func"} {
+  clock_report $block {slow fast} $::env(REPORTS_DIR)/clock_last.rpt \
+    "clk_port arrivals after the last clock session"
+}
+
 # tx_credit is left out in func, as in the ECO stage: with both corners
 # loaded each tx_fclk mixes their latencies.
 if {$step ne "shift"} {
@@ -152,16 +157,23 @@ if {$step ne "shift"} {
 # ============================================================================
 # Clock session
 # ============================================================================
-# The link gates' slow leaves are split where a clock pin reads over 55 ps
-# at SS on the flow's extraction (5 ps under sign-off's limit at TT, less
-# the 4 ps that SS adds), and scan_clk and test_mode reach the lanes
-# through a chain of buffers above them. The new cells are legalized, the changed nets lose
+# The cluster taps are picked once more on the routed top's extraction:
+# the ECO stage before routed the whole top again from a new global route,
+# which lays the trunk and the branches anew, and each new global route of
+# the tree stage's tops moved the lanes' pins by up to 30 ps at SS. No
+# later step routes those nets again. The link gates' slow leaves are split
+# where a clock pin reads over 55 ps at SS on the flow's extraction (5 ps
+# under sign-off's limit at TT, less the 4 ps that SS adds), and scan_clk
+# and test_mode reach the lanes through a chain of buffers above them. The new cells are legalized, the changed nets lose
 # their wires and are routed over the kept ones.
 if {$step eq "clock"} {
   set cells_before [cell_masters $block]
   set pins_before  [net_pins $block]
   remove_fillers
   global_route -start_incremental
+  clock_report $block {slow fast} $::env(REPORTS_DIR)/clock_last_first.rpt \
+    "clk_port arrivals on the routed top, before the last clock session"
+  pick_cluster_taps $block {slow fast}
   split_slow_leaves $block 55.0
   chain_lane_pins $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] scan_clk
   chain_lane_pins $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] test_mode
