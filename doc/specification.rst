@@ -706,9 +706,15 @@ from the clock pin at the middle of the north edge to the eight partition
 pins as a symmetric binary tree of BUFx12f (SLVT). One buffer stands under
 the pin, one at the middle of the lane row, one at the middle of each group
 of four lanes, one at the middle of each pair and one driver above each
-partition's clk_port pin. The nodes stand in the band between the lane row
-and the register file row, so every branch of a level has the same length
-and the same buffer, and the partition pins match by construction. The trunk
+partition's clk_port pin. Each leg from the middle of the row to a group,
+about 110 um, has a repeater halfway. The nodes stand in the band between
+the lane row and the register file row, so every branch of a level has the
+same length and the same buffer. The router still lays the two legs
+differently: without the repeaters they read 173 and 145 ps of slew at SS on
+route 8's extraction, and lanes 0 to 3 took their clock about 11 ps after
+lanes 4 to 7. The global route stage therefore swaps the earlier side's
+repeater for the weaker buffer that best evens out the two sides' mean lane
+pin arrival at SS and FF. The trunk
 nets have a non-default rule of double width and spacing on M6 and M7. They
 are meant to be routed on M6 and M7 ahead of the signal nets, but the global
 router's clock layer range binds every upper net of the tree, and held to M6
@@ -721,15 +727,29 @@ which it can still reach the lanes' mean arrival, so that it shares as much
 clock path as it can with the lanes beside it. The branch is a BUFx12f at the
 node, whose net runs to the cluster root. There a chain of twelve BUFx2
 gives twelve tap points, one cell apart, and a copy of the scan clock mux
-(``dqm_clock_mux``) takes one tap. Its output is the cluster root. The tree
-builder works only below the roots, with the cluster's clock gates on its
-first levels. BUFx2 delay cells bring every leaf's mean arrival within one
-cell of the cluster's late leaves. The delay that every leaf below a buffer
-or clock gate needs stands once ahead of that input, so one chain serves a
-whole gated tree. With a chain ahead of each leaf buffer instead, the tree
-held 1,155 delay cells, 782 of them in the queue cluster, and the link
-clock gates' window east of the register file row was 72% full. Shared,
-the chains take 212 cells (run record "top route 4").
+(``dqm_clock_mux``) takes one tap. Its output is the cluster root.
+
+Below each root the tree is built by the flow's own script, by bisection.
+The cluster's flops are cut at the median along the longer side of their
+box until each group holds at most 16 flops within 24 um (half perimeter),
+and each group gets a BUFx12f leaf at its middle. The leaves are then cut
+into quarters, top down, with a BUFx12f at the middle of each node's
+children, so every leaf lies at the same depth within one level and every
+buffer drives at most four buffers near it. The cluster's clock gates form
+a second tree of the same kind on the root, in groups of at most eight
+gates within 24 um, and every gate with more than 16 flops gets a tree of
+its own below it. The two tops stand beside the cluster mux. The tree
+builder of the flow (an H-tree with sink clustering) served until release
+1.0. It left the queue manager's flops up to ten levels and 284 ps below
+the root at SS, and hung ten leaf buffers spread over 120 um on one net,
+which reached 358 ps of slew at SS on a rebuild. It now builds only the
+pclk tree.
+
+BUFx2 delay cells bring every leaf's mean arrival within one cell of the
+cluster's late leaves, first on placement estimates and again on the global
+route's parasitics, where cells also come out of leaves that the route made
+late. The delay that every leaf below a buffer or clock gate needs stands
+once ahead of that input, so one chain serves a whole gated tree.
 
 ===========  ============================================  =====================  ======
 Cluster      Units                                         Trunk node             Sinks
@@ -741,31 +761,41 @@ Cluster      Units                                         Trunk node           
 ===========  ============================================  =====================  ======
 
 A sink placed more than 50 um nearer another cluster's middle than its own
-joins that cluster. The tap of every cluster is picked for the least of the
-worst centring errors at SS and FF, by the tree stage on placement
-estimates and by the global route stage on its parasitics. The post-route
-stage picks it again on the extracted parasitics of the routed top only if
-the routed skew at SS or FF is over 90 ps (route 5 read 77.2 ps and
-72.8 ps, and kept its taps). Each
-register file clock pin pair has a BUFx12f of its own, hung on the net above
-the earliest ungated leaf within 60 um of its pins. The scan lockup latches
-of each root are clocked by one BUFx4 beside the root's mux.
+joins that cluster. The tap of every cluster is picked so that the
+cluster's sinks fall inside the window of the lanes' flops at SS and FF:
+the tap with the least spread of the lanes and the cluster together in the
+worse corner, and of those the least error of the cluster's mean. The tree
+stage picks it on placement estimates and the global route stage on its
+parasitics, after the delay cells. The post-route stage picks it again on
+the extracted parasitics of the routed top only if the routed skew at SS or
+FF is over 70 ps. The scan lockup latches of each root are clocked by one
+BUFx4 beside the root's mux.
+
+Each register file clock pin pair has a BUFx12f of its own beside its pins,
+and the ten buffers hang under a bisection tree of their own on the row
+cluster's root. The delay cells of the leaves then bring them to the row's
+flops like any other leaf. Until release 1.0 each hung on the net above the
+earliest flop leaf within 60 um, and a rebuild clocked them at 337.0 to
+369.1 ps at SS, ahead of every flop of the top.
+
+The tree has its own slew limit of 150 ps at SS, TT and FF, on every pin
+that carries the clock (buffer, gate and mux inputs and outputs and the
+clock pins of flops, latches and register files), well below Liberty's
+320 ps. The select and enable pins of the tree's cells are held to
+Liberty's limit. The clock script reads both over the flat design, lanes
+included, at each corner.
 
 The global router gives the nets that drive register clock pins the signal
 layers, not the clock layers, so a leaf net's wire lies mostly on M2 and
-M3, and sign-off allows 60 ps of slew at a clock pin at TT. The tree
-builder ends its H-tree on the packer's few ungated flops with leaf buffers
-at the H-tree points, 60 to 80 um from their flops, and its sink clustering
-gives a few single flops to leaves up to 90 um away. On route 6 one such
-leaf read 90.4 ps at TT while every other leaf net stayed under 54 ps. The
-post-route clock stage therefore moves each leaf buffer that stands more
-than 15 um from the middle of its sinks to that middle, and moves a sink
-that is more than 30 um from its leaf buffer to the nearest leaf under the
-same clock gate or cluster root if that leaf is at least 15 um nearer. The
-long wire then drives one buffer input instead of the flops' clock pins.
-A rule of double width on the slow leaves and a split of each slow leaf at
-global route were tried on route 5 and are not in the flow (run record
-"top route 5").
+M3, and sign-off allows 60 ps of slew at a clock pin at TT. On route 6 a
+leaf of the flow's former tree builder, 60 to 80 um from its flops, read
+90.4 ps at TT. The post-route clock stage therefore moves each leaf buffer
+that stands more than 15 um from the middle of its sinks to that middle,
+and moves a sink that is more than 30 um from its leaf buffer to the
+nearest leaf under the same clock gate or cluster root if that leaf is at
+least 15 um nearer. A rule of double width on the slow leaves and a split
+of each slow leaf at global route were tried on route 5 and are not in the
+flow (run record "top route 5").
 
 After the clock stage the ECO mends slew and hold on the routed top from
 its extraction, in two sessions, because the two modes' port budgets count
@@ -1117,7 +1147,12 @@ scan shift through every chain, and a four-state simulation in which no
 control output is unknown after reset, run once with one rx_fclk held still.
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
 the command and these scripts. At NUM_CORES 8 it takes about five hours
-(release 1.0), and it rebuilt the top's recorded databases byte for byte.
+(release 1.0). The flow pins its thread count (NUM_CORES) in every
+session and walks objects by name or place, never by their handles, so a
+rebuild at the same thread count repeats the top's databases. A rebuild
+of release 1.0 on another machine did not, because the tree stage then
+walked the clock gates by handle, and the margins of section 11.3 are
+sized from what it moved.
 
 The mutants that no run catches are listed in the following table, by their
 numbers in runs bench.lane_mut1 (lane) and bench.top_mut3 (top), with the
@@ -1177,6 +1212,40 @@ retire. The tag reuse case of ``+test=ordering`` gives tag 20 to a new waiter
 whose blocker is held, which then leaves ahead of its blocker, and catches
 the mutant in run bench.top_mut3, whose draw is the same as that of
 bench.top_mut2, mutant for mutant.
+
+11.3 Closure margins
+--------------------
+
+Each class of check is closed to a margin, not to zero, so that a rebuild
+that moves the layout a little still passes. The margins are sized from
+what a rebuild of release 1.0 on another machine of the same kind moved,
+with the same sources and thread count: the latest clk_port sink by
+13.1 ps at SS, flat hold at FF by 4.4 ps (from +6.4 to +2.0 ps), and one
+pin's slew by at least 42 ps (from under 316.2 to 358.3 ps at SS). The
+margins are given in the following table.
+
+=====================  ====================  ==============================  ==========================
+Class                  Limit                 Flow repairs to                 Margin against the move
+=====================  ====================  ==============================  ==========================
+Setup, SS and FF       0 ps                  +15 ps at the tree and global   15 ps against 13.1 ps
+                                             route stages, every late delay
+                                             1.5% longer in the ECO rounds
+Hold at FF             0 ps                  +10 ps                          10 ps against 4.4 ps
+Slew                   Liberty, 320 ps at    80% of Liberty's limit          64 ps against 42 ps
+                       SS
+Clock pin slew         60 ps at TT           55 ps at SS (about 51 ps at     9 ps
+                                             TT)
+clk_port tree slew     150 ps, SS, TT, FF    Built to it, measured by the    170 ps under Liberty
+                                             clock script
+clk_port skew          100 ps                80 ps target, taps picked       20 ps against 13.1 ps
+                                             again after routing over 70 ps
+=====================  ====================  ==============================  ==========================
+
+The setup margin of the ECO rounds is a derate rather than a slack margin,
+because the scan lockup latches borrow and read 0 ps of setup slack, which
+a slack margin would have the repair chase. Sign-off's setup figure of the
+top is that latch's, so the run records give the worst register-to-register
+setup beside it (flat timing script).
 
 12. Protocol models
 ===================

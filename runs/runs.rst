@@ -39,6 +39,7 @@ top route 8, ECO 5  dqm       sign-off     0.0       0          +8.2 (SS)    0  
 release 1.0         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
 release 1.0         dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
 top names 1         dqm       placement    --        --         --           --        --      4,884
+top clock 2         dqm       sign-off     -263.1    -263       +1.9 (FF)    0         0       5,624
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -146,3 +147,8 @@ The records are:
 * top names 1: "Run record: top register names and the rtl check", the
   top's register arrays as one named register per entry and the rtl check
   on the placed top.
+* top clock 2: "Run record: top clock trees by bisection, reproduction",
+  the rebuild of release 1.0 that failed, the first stage whose database
+  differed and why, the cluster trees by bisection, the register files'
+  tree, the trunk's repeaters, the clock at each stage, and sign-off run
+  dqm.signoff_8 with the own scripts.

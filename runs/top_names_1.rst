@@ -110,8 +110,9 @@ this run is that of the placed top.
 5. Not checked
 ==============
 
-The top was not taken past global placement, so placed timing was not
-read and the routed top was not rebuilt. The pending row ``dqm:rtl`` stands
-on release 1.0's routed database and stays until a routed top of these
-sources passes the check. The lane is unchanged, and its synthesized
+The top was not taken past global placement here, so placed timing was
+not read. The routed top of these sources was built later as run top clock
+2 (run record "top clock trees by bisection, reproduction"), where the rtl
+check passes on the placed top and finds 4 registers differing from the
+tree stage on. The lane is unchanged, and its synthesized
 netlist has no flop without an RTL register name (4,977 flops).

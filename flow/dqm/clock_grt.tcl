@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 # Timing read between global_route -start_incremental and -end_incremental
 # did not hold the global route's parasitics: the taps picked there came
 # out two steps off once routed. Each step below therefore edits the tree
-# on the current estimate and then routes the top globally again.
+# on the current estimate and then routes the top globally again. Each
+# route names its congestion report: without one the router wrote it to a
+# file with an unreadable name in the working folder.
 proc route_again {} {
-  global_route -congestion_iterations 30
+  global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
   estimate_parasitics -global_routing
 }
 

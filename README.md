@@ -11,9 +11,9 @@ corner, as a top level `dqm` and eight copies of one hardened lane partition
 
 ![Routed top level, coloured by unit](runs/pictures/dqm_routed.png)
 
-The picture shows the routed top of route 8 with the last ECO stage of
-commit dba8333 (455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
-(`make picture_top_routed`) from the database that run dqm.signoff_7
+The picture shows the routed top of run top clock 2 (commits 504d58e and
+21a59da, 455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
+(`make picture_top_routed`) from the database that run dqm.signoff_8
 judged: the eight lane partitions along the south edge (light blue), the row of ten register files
 (grey), the write merge between them (green), the queue manager (red), the
 flit packer under the north edge (blue), the arbiter (orange) and the APB
@@ -22,36 +22,40 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 ## Status
 
-The design is **not signed off**. The lane partition is closed by its own
-sign-off run dqm_lane.signoff_4 (SIGNOFF PASS, 27 checks, recorded in
-`runs/signoff.csv`). The top's latest recorded sign-off run is
-dqm.signoff_7, of route 8 with the last ECO stage of commit dba8333
-(run record "top route 8, clock nets and wide pieces in the last ECO"):
-route 6's detailed route with the post-route stages of commit bcd1ba1,
-and a last ECO stage that splits the slowest clock leaves, feeds scan_clk
-to the lanes through a buffer chain, widens the clock trunk's short piece,
-repairs the routed top and routes only what it changed. Every check but
-one passes: every setup and hold item in both modes at SS, TT and FF,
-clock pin slew, slew, routing, DRC, LVS, parasitics, IR drop, power,
-equivalence with the synthesized netlist, bench, coverage, mutants, gate
-simulation, crossings and levels. The rtl check stays open as a fault of
-the command (`tool:` in `signoff/pending`, see the weaknesses below); the
-command's rtl and equiv checks on the synthesized top stand in for it and
-pass. Every own script passes on dqm.signoff_7's extraction, the clk_port
-skew over lanes and top with 99.0 ps at SS against the requirement's
-100 ps.
+The design is **not signed off**. Release 1.0 (run record "release 1.0",
+commit b95a43d) is the last hand-off: its lane is SIGNOFF PASS and its top
+SIGNOFF OPEN on the rtl check alone, with every own script passing. A
+rebuild of release 1.0 on another machine of the same kind did not repeat
+it: the top failed its electrical check (a clock net at 358 ps of slew)
+and the clk_port skew (113.7 ps at SS). The cause and the changes that
+followed are in run record "top clock trees by bisection, reproduction".
 
-Release 1.0 is the `make signoff NUM_CORES=8` run on a clean clone of
-commit b95a43d with an empty `build/` (run record "release 1.0"). It
-took five hours, of which the two levels' flows took 3 h 52 min, and the
-top's databases came out byte for byte those that dqm.signoff_7 judged.
-Its sign-off runs give the same verdicts and figures. The lane is SIGNOFF
-PASS, and SIGNOFF PASS again with the release bars (run
-dqm_lane.release_1). The top is SIGNOFF OPEN on the rtl check alone.
-Since only SIGNOFF PASS signs off, `make signoff` ends failing on its
-sign-off step of the top, and release 1.0 is not signed off. Every other
-step passed, the views and the own scripts included, and every figure in
-the table below holds for release 1.0 unchanged.
+The sources of this commit carry those changes: every register of the top
+under its RTL name (run record "top register names and the rtl check"),
+the top's cluster trees built by bisection, the register files on a tree
+of their own, repeaters on the trunk's legs, the taps picked on the
+global route's and the routed top's parasitics, closure margins in every
+class (specification, section 11.3), and object walks by name, so that a
+rebuild repeats. Their first build, run "top clock 2" (commits 504d58e and
+21a59da, NUM_CORES 8), was judged by sign-off run dqm.signoff_8. It is
+SIGNOFF FAIL on two checks, which stand in `signoff/pending`: one
+functional-mode scan path after lockup latch 7 misses setup by 263.1 ps
+at SS, and the rtl check, which passes on the placed top, finds 4 of 5,420
+registers differing on the routed one. The record check also fails,
+because the figures moved from release 1.0's recorded ones (cell area
+5,623.8 against 5,297.9 um2). Every other check passes. The own scripts
+on its extraction give clk_port skew 58.1 ps at SS and 64.6 ps at FF over
+all 31,612 sinks (99.0 and 89.0 ps on release 1.0), a worst clock tree
+pin of 145.2 ps at SS against the tree's 150 ps, and every lane within
+its capture and TX budgets. Flat timing fails at SS on the same scan path
+and on one functional path, the top's reset flop to lane 7 (-53.1 ps),
+which the top's sign-off through the lane's timing view passes; it also
+stands in `signoff/pending`. Release 1.1 and the second build at another
+thread count were not made.
+
+The table below gives release 1.0's figures. The first build of the
+current sources is compared with them in run record "top clock trees by
+bisection, reproduction", section 6.
 
 Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
 stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
@@ -132,25 +136,23 @@ weaknesses are known:
   though it carries data only in shift and has no bound of its own.
 - The post-route stage's removal of delay cells finds only chains that
   stand directly ahead of a leaf, since shared chains stand higher in the
-  tree; it runs only when the routed skew is over 90 ps, which route 5's
-  was not.
+  tree; it runs only when the routed skew is over 70 ps.
 - The post-route clock stage prints a worst setup slack of several
   hundred ps with both corners loaded. The paths behind it are the
   tx_credit outputs against tx_fclk, whose generated clocks take their
   latency from both corners in one session (-203.5 ps on route 6's
   clock stage database; alone at SS the worst is -7.6 ps, which the ECO
   repairs).
-- The rtl check is listed as a fault of the command (`tool:` in
-  `signoff/pending`). It finds 1,872 registers differing between the routed
-  netlists of routes 7 and 8 and the RTL, most of them registers it leaves
-  without a partner, where the RTL names `u_queue_mgr.count[23][2]` and
-  the netlist `u_queue_mgr.count[0][16]`, while the same command proves
-  each of those netlists equal to the synthesized netlist (runs
-  dqm.rtl_r7b, dqm.rtl_retry1, dqm.rtl_retry2 and release 1.0's
-  signoff.dqm). In its place, the command's rtl and equiv
-  checks judge the synthesized top with its scan chains (`make signoff`
-  step `rtl_synth`): both pass (run dqm.rtl_synth2), so the routed netlist
-  equals the RTL through the synthesized netlist, in functional mode.
+- The flow leaves scan_en free, so its functional rounds time the scan
+  inputs as well, which sign-off does too through the lockup latches. On
+  the first build of the current sources the rounds reported the path of
+  lockup latch 7 at about -263 ps after every repair, and could not mend
+  it (see `signoff/pending`).
+- Hold at FF on that build came out at +1.9 ps in sign-off
+  (lnk_crd_req[1] to u_arbiter.returned_req[1]) against the flow's 10 ps
+  margin, which the flow's last round read as met. The north inputs'
+  budgets count from the mean clk_port arrival at the registers; why the
+  two readings differ was not looked into.
 - The top's wire estimates are scaled to sign-off's extraction of the old
   routed top. The scaling applies to clock nets as well, so at global route
   the tree's insertion reads 452.1 ps at SS at global route on route 5
@@ -199,6 +201,22 @@ Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module
 | `make check_parasitics` | The worst setup paths of the routed top on the flow's and on sign-off's parasitics |
 | `make checks_selftest` | Each own measurement script run once on a bad input, which must fail |
 | `make check_scan_shift` | Scan shift simulation through every chain of both levels |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level, its rtl and equiv checks on the synthesized top in place of the rtl check of the routed top, and every own script, and lists what failed (about five hours at NUM_CORES 8, outside CI) |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level and every own script, and lists what failed (about five hours at NUM_CORES 8, outside CI) |
 
 The test command is `make ci`.
+
+Every flow session runs at the thread count NUM_CORES, which the results
+depend on, so a build is repeated with the same NUM_CORES. The top's flow
+walks objects by name or place, never by their database handles, whose
+order follows memory addresses. Release 1.0's tree stage did walk the
+clock gates by handle, and a rebuild of it on another machine came out
+with different databases from the tree stage on, and failed (run record
+"top clock trees by bisection, reproduction"). Two tree stages of the
+current flow from one placed top, one of them with glibc's allocator
+tuned to move every object in memory, wrote byte-identical databases. The
+lane's flow still sorts its TX launch flops by handle and is kept as
+released: its databases differ in bytes between builds, and its figures
+and GDS geometry repeat. What lies outside the project is the tools'
+own behaviour on another processor, which was not seen to differ here;
+each class of check is closed with a margin against such moves
+(specification, section 11.3).
