@@ -204,7 +204,7 @@ under the tree's limit at SS.
 7. What failed
 ==============
 
-The top is not signed off. Two checks fail, and both stand in
+The top is not signed off. Two checks fail, and both stood in
 ``signoff/pending``:
 
 ::
@@ -230,7 +230,12 @@ repaired the top. The equiv check proves the routed netlist equal to the
 synthesized one. The cure is to size the held registers to their range in
 the RTL, so that no register is merged.
 
-Neither cure was built, so release 1.1 was not made, and the second build
+The RTL cure was made afterwards: the lanes' held pool counts keep only
+the bits they can hold (6 for headers, 4 for lines), the bench passes
+(run rtlfix.bench), and the rtl check alone on the tree stage's database
+of a scratch build of that RTL passes (run dqm_fix.rtl_4_cts, 5,372 of
+5,372 registers, 2,268 macro inputs). The routed top of that RTL was not
+built. The latch cure was not built either, so release 1.1 was not made, and the second build
 at another thread count was not run. The flow's functional rounds also
 time the scan inputs (scan_en is left free in the flow), and report the
 same path at about -263 ps after each repair.

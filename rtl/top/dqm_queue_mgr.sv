@@ -613,9 +613,15 @@ module dqm_queue_mgr
     return (held > share) ? POOL_BITS'(held - share) : '0;
   endfunction
 
+  // A lane's use above its shares is at most three counts for headers and
+  // one for lines, so the held registers keep only those bits. Wider ones
+  // held constant zeros, which synthesis merged into one flop per lane.
+  localparam int HDR_HELD_BITS  = COUNT_BITS + 2;
+  localparam int LINE_HELD_BITS = COUNT_BITS;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_use
-    logic [POOL_BITS-1:0] hdr_held;
-    logic [POOL_BITS-1:0] line_held;
+    logic [HDR_HELD_BITS-1:0]  hdr_held;
+    logic [LINE_HELD_BITS-1:0] line_held;
 
     assign lane_hdr_use[lane] = above_share(count[int'(CLASS_REQ)*LANES + lane], RESERVED_HDR_COUNT)
                               + above_share(count[int'(CLASS_RSP)*LANES + lane], RESERVED_HDR_COUNT)
@@ -627,13 +633,13 @@ module dqm_queue_mgr
         hdr_held  <= '0;
         line_held <= '0;
       end else begin
-        hdr_held  <= lane_hdr_use[lane];
-        line_held <= lane_line_use[lane];
+        hdr_held  <= lane_hdr_use[lane][HDR_HELD_BITS-1:0];
+        line_held <= lane_line_use[lane][LINE_HELD_BITS-1:0];
       end
     end
 
-    assign lane_hdr_held[lane]  = hdr_held;
-    assign lane_line_held[lane] = line_held;
+    assign lane_hdr_held[lane]  = POOL_BITS'(hdr_held);
+    assign lane_line_held[lane] = POOL_BITS'(line_held);
   end
 
   always_comb begin

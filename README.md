@@ -50,8 +50,12 @@ pin of 145.2 ps at SS against the tree's 150 ps, and every lane within
 its capture and TX budgets. Flat timing fails at SS on the same scan path
 and on one functional path, the top's reset flop to lane 7 (-53.1 ps),
 which the top's sign-off through the lane's timing view passes; it also
-stands in `signoff/pending`. Release 1.1 and the second build at another
-thread count were not made.
+stands in `signoff/pending`. The rtl miss is mended in the RTL of this
+commit, where the lanes' held pool counts keep only the bits they can
+hold: the rtl check then passes on the tree stage's database (run
+dqm_fix.rtl_4_cts, 5,372 of 5,372 registers), and the routed top of that
+RTL is not built yet. Release 1.1 and the second build at another thread
+count were not made.
 
 The table below gives release 1.0's figures. The first build of the
 current sources is compared with them in run record "top clock trees by
