@@ -96,7 +96,7 @@ reason = "scan flops and the chains are added by the flow after synthesis, and s
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "scan lockup latches, one where each chain passes from its lane to the top's flops and one after the pclk flops of chain 0; each is clocked at its tree's root and holds its data while the clock is high, so a flop on the later tree never takes data launched at the same edge"
+reason = "scan lockup latches where a chain passes from one clock tree to another: on chains 1 to 7 a DHLx1 between lane k and the top's flops, clocked from the leaf of the first top flop and open while that clock is high, and on chain 0 a DLLx1 at the clk_port root ahead of the pclk flops and one at the pclk root after them, open while their clock is low; each holds its bit for half a period, so a flop on the later tree never takes data launched at the same edge"
 
 [[allow]]
 what   = "unread_input"

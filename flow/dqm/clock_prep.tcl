@@ -20,7 +20,8 @@ clock_cells_to_slvt $block {clk_port pclk scan_clk}
 # Sinks kept out of the tree
 # ----------------------------------------------------------------------------
 # The register files are hung on their cluster's leaf nets once the tree is
-# built, and the scan lockup latches on a buffer of their own at the root.
+# built, the DLL lockup latches on a buffer of their own at the root, and
+# the DHL lockup latches on the leaf of their segment's first flop.
 set ::detached_clock_pins {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
     set place leaf
   } elseif {[string match scan_lockup_* [$inst getName]]} {
     set pins {CLK}
-    set place root
+    set place [expr {[string match DHL* $master_name] ? "first" : "root"}]
   } else {
     continue
   }

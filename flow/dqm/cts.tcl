@@ -24,13 +24,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Lockup latches on the roots
 # ----------------------------------------------------------------------------
-# The latches of each root share one BUFx4 beside the root's mux. Hung on
-# the root net itself, they saw 90 ps of clock slew at TT.
+# The DLL latches of each root share one BUFx4 beside the root's mux. Hung
+# on the root net itself, they saw 90 ps of clock slew at TT. The DHL
+# latches wait for the scan order below.
 source [file join [file dirname [info script]] clock_taps.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 set leaf_pins {}
+set first_latches {}
 set latch_buffers {}
 set latch_master [$db findMaster BUFx4_ASAP7_75t_SL]
 foreach entry $::detached_clock_pins {
@@ -38,6 +40,10 @@ foreach entry $::detached_clock_pins {
   set root [$block findNet $root_name]
   if {$root eq "NULL" || [net_driver $root] eq ""} {
     error "cts.tcl: root net $root_name of $inst_name/$pin is gone"
+  }
+  if {$place eq "first"} {
+    lappend first_latches $inst_name
+    continue
   }
   if {$place ne "root"} {
     lappend leaf_pins $entry
@@ -122,6 +128,20 @@ clock_report $block {slow fast} $::env(REPORTS_DIR)/clock_cts.rpt "clk_port arri
 # ----------------------------------------------------------------------------
 # Scan order by leaf
 # ----------------------------------------------------------------------------
+# A DHL latch's segment is ordered from its lane's scan_out pin, so that the
+# first flop stands near the lane.
+foreach name $first_latches {
+  if {![regexp {^scan_lockup_(\d+)$} $name -> chain]} {
+    error "cts.tcl: $name is not a chain's lockup latch"
+  }
+  set lane [$block findInst u_lane$chain]
+  if {$lane eq "NULL"} {
+    error "cts.tcl: no lane u_lane$chain for $name"
+  }
+  lassign [[$lane findITerm scan_out] getAvgXY] found x y
+  [$block findInst $name] setLocation $x $y
+}
+
 set ordered 0
 set before 0
 set after 0
@@ -138,6 +158,22 @@ foreach net $starts {
   incr after $crossings
 }
 puts "Scan order: $ordered top flops by leaf, leaf crossings $before before, $after after"
+
+# Each DHL latch joins the leaf of its segment's first flop, beside it.
+foreach name $first_latches {
+  set latch [$block findInst $name]
+  set first [scan_next_flop [[$latch findITerm Q] getNet]]
+  if {$first eq ""} {
+    error "cts.tcl: no scan flop after $name"
+  }
+  set leaf [[$first findITerm CLK] getNet]
+  [$latch findITerm CLK] connect $leaf
+  lassign [$first getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  puts [format "Lockup %s on %s beside %s at %.1f %.1f um" $name [$leaf getName] [$first getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # Hold at FF of a scan flop into its neighbour under the same leaf
 estimate_parasitics -placement

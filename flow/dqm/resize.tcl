@@ -67,6 +67,80 @@ foreach bterm [$block getBTerms] {
 puts "Credit return ports buffered: $port_buffers"
 
 # ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+# rst_n leaves one flop for the top's own logic and every lane's rst_sync_n
+# in the same cycle. Global placement drew the flop to its synchronizer at
+# the west end, so the reset reached lane 7 over about 440 um in one cycle,
+# 53 ps short at SS in flat timing (run dqm.signoff_8) while the lane's
+# timing view passed it. The flop and its output stage move to the middle
+# of the lane row, and the placement's buffers on its nets are removed, so
+# that the repair below buffers the nets again from there. The longest
+# reach is then about 230 um each way.
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^rst_n\$_} [$inst getName]]} {
+    lappend reset_flops $inst
+  }
+}
+if {[llength $reset_flops] != 1} {
+  error "resize.tcl: [llength $reset_flops] rst_n flops found, 1 expected"
+}
+set reset_flop [lindex $reset_flops 0]
+
+proc drives_reset_buffer {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "rst_n_buf"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reset_cells [list $reset_flop]
+set reset_buffers {}
+set nets [list [[$reset_flop findITerm QN] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[$inst getName] eq "rst_n_buf" || ([string match INV* $master_name] && [drives_reset_buffer $inst])} {
+      lappend reset_cells $inst
+    } elseif {[string match BUF* $master_name] && ![string match *_buf [$inst getName]]} {
+      lappend reset_buffers [$inst getName]
+    } else {
+      continue
+    }
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $reset_cells] != 3} {
+  error "resize.tcl: rst_n's output stage has [llength $reset_cells] cells, 3 expected (flop, inverter, rst_n_buf)"
+}
+# remove_buffers takes names, and with none it removes every buffer.
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+
+set pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dqm_lane"} {
+    lassign [[$inst findITerm rst_sync_n] getAvgXY] found pin_x pin_y
+    lappend pin_xs $pin_x
+  }
+}
+set reset_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set reset_y [expr {$pin_y + int(8.0 * $dbu)}]
+foreach inst $reset_cells {
+  $inst setLocation $reset_x $reset_y
+  $inst setPlacementStatus PLACED
+}
+puts [format "Reset flop %s at %.1f %.1f um, %d placement buffers removed" [$reset_flop getName] \
+  [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}] [llength $reset_buffers]]
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 # Global placement drew the queue manager's 128 link gates to their shared
@@ -149,3 +223,4 @@ dict for {group gates} $gate_groups {
     [lindex $gate 0] setPlacementStatus FIRM
   }
 }
+$reset_flop setPlacementStatus FIRM

@@ -63,12 +63,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # its slice of the top's flops and a buffer to scan_out[k]. In shift the
 # lanes' clk_port trees are clocked from scan_clk at their own pins, while
 # the top's tree carries the trunk delay that balances it to the lanes in
-# functional mode, so the top captures later than the lanes launch. Each
-# lockup latch is clocked at the root of the top's tree, ahead of both.
-# The tree hooks take the latch clocks off the root while the tree is built
-# and put them back afterwards. DLL is open while its clock is low.
+# functional mode, so the top captures later than the lanes launch.
+#
+# Chains 1 to 7 pass into the top through a DHLx1 beside lane k's scan_out.
+# The tree stage clocks it from the leaf of the segment's first flop and
+# stands it beside that flop. Open while that clock is high, it holds the
+# lane's bit through the low phase, so the first flop never takes a bit that
+# the lane launched at the same edge, whichever side is up to half a period
+# late. A DLLx1 at the packer's root served before, and chain 7 then ran
+# from lane 7 up to the root and back, 790 ps of wire after the latch and
+# 263 ps short at SS in functional mode (run dqm.signoff_8).
+#
+# Chain 0 enters the pclk flops through a DLLx1 at the clk_port root, as
+# the pclk tree is not balanced to clk_port. DLL is open while its clock
+# is low. The tree hooks take every latch clock off the root while the tree
+# is built and put it back afterwards.
 set strip         1.62
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set high_latch    [[ord::get_db] findMaster DHLx1_ASAP7_75t_R]
 
 set port_mux  [dict get $root_muxes clk_port]
 set apb_mux   [dict get $root_muxes pclk]
@@ -80,15 +92,25 @@ set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set lane [dict get $lanes $chain]
 
-  # Lane chain out, onto a lockup latch by the top's clock root
+  # Lane chain out, onto its lockup latch
   set lane_scan_out [$lane findITerm scan_out]
   set out_net [$lane_scan_out getNet]
   $lane_scan_out disconnect
   set chain_net [odb::dbNet_create $block "scan_lane_$chain"]
   $lane_scan_out connect $chain_net
 
-  set chain_net [lockup_latch $block scan_lockup_$chain $port_mux_x $port_mux_y \
-    [dict get $root_nets clk_port] $chain_net]
+  if {$chain == 0} {
+    set chain_net [lockup_latch $block scan_lockup_$chain $port_mux_x $port_mux_y \
+      [dict get $root_nets clk_port] $chain_net]
+  } else {
+    lassign [$lane_scan_out getAvgXY] found out_x out_y
+    set latch [odb::dbInst_create $block $high_latch scan_lockup_$chain]
+    place_near $latch $out_x $out_y
+    [$latch findITerm CLK] connect [dict get $root_nets clk_port]
+    [$latch findITerm D] connect $chain_net
+    set chain_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+    [$latch findITerm Q] connect $chain_net
+  }
   incr lockups
   set top_order {}
 
@@ -159,7 +181,7 @@ foreach row $report_rows {
 lappend lines "" \
   [format "clk_port flops %d, pclk flops %d on chain 0 behind scan_lockup_pclk" \
     [llength $port_flops] [llength $apb_flops]] \
-  [format "lockup latches %d (DLLx1), left out %d flops with asynchronous reset" $lockups $async] \
+  [format "lockup latches %d (DLLx1 on chain 0 and its pclk segment, DHLx1 on chains 1 to 7), left out %d flops with asynchronous reset" $lockups $async] \
   "Every SDFH inverts (QN) and no latch does. Each chain shifts once per flop."
 
 write_scan_report $lines
