@@ -464,9 +464,11 @@ dqm.shift_check1), the output hold in shift passes by 3.742 ns at SS and
 7.3 Chains
 ----------
 
-Chain k runs from ``scan_in[k]`` through lane k's chain, a DLLx1 lockup
-latch clocked at the root of the top's tree, one eighth of the top's flops
-and a buffer to ``scan_out[k]``. A lane's chain holds 4,961 flops, its
+Chain k runs from ``scan_in[k]`` through lane k's chain, a lockup latch,
+one eighth of the top's flops and a buffer to ``scan_out[k]``. The latch is
+a DHLx1 beside the segment's first flop, on that flop's leaf, on chains 1
+to 7, and a DLLx1 at the clk_port root on chain 0 (the specification, section
+7.3). A lane's chain holds 4,961 flops, its
 1,680 rx_fclk flops first, then its own lockup latch and its 3,281 clk_port
 flops. The 79 pclk flops lead chain 0 and are left through a second latch
 on the pclk root, so that every chain ends on a clk_port flop. The lengths

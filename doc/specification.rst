@@ -432,6 +432,14 @@ for the minimum reset length. In each lane the rx_fclk flops that hold state
 asynchronous assertion and a release synchronized to rx_fclk, behind a scan
 multiplexer. A lane whose tile clock is stopped is then still reset.
 
+The last distribution stage (``rst_n``) is one flop for the top and all
+eight lanes. It is placed at the middle of the lane row, with its inverter
+and output buffer, so that its reset reaches lane 0, lane 7 and both ends
+of the strip over about 230 um in one cycle. Placement had drawn it to its
+synchronizer at the west end, and the flat path to lane 7 was then 53 ps
+short of setup at SS (run dqm.signoff_8), while the top's timing through
+the lane's view passed it.
+
 The minimum lengths of the interface specification, section 3.2, are derived
 as follows.
 
@@ -490,6 +498,19 @@ scan. Each lane partition has one chain (``scan_in`` to ``scan_out``), and the
 top has eight chains, chain k being lane k's chain followed by one eighth of
 the top's flops. A lockup latch is placed wherever a chain passes from an
 earlier clock tree to a later one.
+
+On chains 1 to 7 the latch is a DHLx1 between lane k's ``scan_out`` and the
+segment's first top flop. It is clocked from that flop's leaf and placed
+beside it, and is open while the clock is high, so it holds the lane's bit
+through the low phase. The first flop then never takes a bit that the lane
+launched at the same edge, whether the lane's tree or the top's is the later
+one, by up to half a period. The segment is ordered from the lane's
+``scan_out``, so the latch and the first flop stand near the lane. Chain 0
+enters the pclk flops through a DLLx1 clocked at the clk_port root and
+leaves them through a DLLx1 at the pclk root, since the pclk tree is not
+balanced to clk_port. Until release 1.0 every latch stood at a root, and
+chain 7 then ran from lane 7 up to the packer's root and back, 263 ps short
+of setup at SS in functional mode (run dqm.signoff_8).
 
 The test procedure holds ``port_rst_n`` and ``presetn`` high through shift,
 and the shift constraints set both to 1. In shift the resets reach only the
@@ -768,8 +789,9 @@ worse corner, and of those the least error of the cluster's mean. The tree
 stage picks it on placement estimates and the global route stage on its
 parasitics, after the delay cells. The post-route stage picks it again on
 the extracted parasitics of the routed top only if the routed skew at SS or
-FF is over 70 ps. The scan lockup latches of each root are clocked by one
-BUFx4 beside the root's mux.
+FF is over 70 ps. The DLLx1 lockup latches of chain 0 are clocked by one
+BUFx4 beside their root's mux, and each DHLx1 lockup latch of chains 1 to 7
+by the leaf of its segment's first flop (section 7.3).
 
 Each register file clock pin pair has a BUFx12f of its own beside its pins,
 and the ten buffers hang under a bisection tree of their own on the row
