@@ -1269,6 +1269,47 @@ a slack margin would have the repair chase. Sign-off's setup figure of the
 top is that latch's, so the run records give the worst register-to-register
 setup beside it (flat timing script).
 
+11.4 Functional ECO 1
+---------------------
+
+Functional ECO 1 makes revision 2 of the interface (the interface
+specification, section 9.1) on the released routed top. The released RTL,
+constraints and scripts stay as they are, and the change is a patch that
+make applies to a copy (the ECO's own document). The netlist change is
+written by hand, as gates found by the RTL's register names: a write of
+``FLITS`` is decoded from the terms of the ``LANE_ERR`` clears and gates the
+D pin of each of the count's 33 registers, and two gates force bits 0 and 1
+of the APB read register while an ``ID`` read ends. A resynthesized
+register block would replace its 744 cells for a change of one decode and
+two constant bits. Sign-off's equivalence check compares the result with
+the patched RTL's own synthesis.
+
+The new cells are legalized into the gaps of the fill with every released
+cell locked, and the released cells and nets are held with dont_touch while
+the new nets are repaired, so no released cell moves or changes its size.
+The new paths must meet the flow's margins on placement estimates (15 ps of
+setup, 10 ps of hold), or the stage stops. Only the nets whose pins changed
+lose their wires, and they are routed over the kept ones. The ECO's targets
+follow from the change and are given in the following table. They stand as
+goals in its sign-off configuration.
+
+=================  ======  ==========================================================
+Figure             Target  Derivation
+=================  ======  ==========================================================
+Cells added        54      4 decode gates, 33 count gates and 9 ID gates, and up to 8
+                           repair buffers on the new nets
+Cells moved        0       Every released cell is locked while the new ones are placed
+Cells resized      0       Every released cell is held with dont_touch
+Nets rerouted      120     The 46 gates' outputs, up to 8 repair buffers' nets, the
+                           12 register outputs and 12 port nets that the gates tap,
+                           and the 35 gated registers' old D nets (113)
+=================  ======  ==========================================================
+
+The new paths between pclk and clk_port are the register index and
+direction into the count's registers. They are read only while the
+synchronized request is high, like the ``LANE_ERR`` clears, so the patched
+constraints add the count's registers to that exception.
+
 12. Protocol models
 ===================
 

@@ -21,6 +21,7 @@ rest of the top.
 File                            Change
 ==============================  ====================================================
 rtl/top/dqm_apb_regs.sv         FLITS clear through the count's reset term, ID value
+constraints/dqm_func.sdc        The count's registers under the held index's exception
 tb/dqm_ref_model.sv             Cycle of every flit, clear and read rules of FLITS
 tb/dqm_link.sv                  Flits reported to the model, a pause of flit_ready
 tb/dqm_tb_pkg.sv                ID value, the pause, folder of the test inputs
@@ -34,26 +35,39 @@ tests/cases/registers_idle.hex  ID value
 The clear is decoded from the terms that already drive the ``LANE_ERR``
 clears (``perform`` and ``hold_write``, with ``hold_index`` = 7) and joins the
 synchronous reset of the count. It adds no flop, and a flit in the clear's
-own cycle is lost with the count. The change expected on the routed top is
-given in the following table. A trial synthesis of the register block alone,
-before and after, kept its 158 flops and 744 cells.
+own cycle is lost with the count. The patched constraints add the count's
+registers to the exception of the held register index, which the clk_port
+side reads only while the synchronized request is high.
 
-===============================================  =====  =====================================
-Change                                           Flops  Cells
-===============================================  =====  =====================================
-Word 7 write decode, joined with the reset       0      3 to 4 new
-Buffer for the new reset net of the count        0      1 new
-Reset term of the count's 33 flops               0      33 cell inputs moved to the new net
-ID constant in the pclk read data, bits 1 and 0  0      2 to 4 changed
-===============================================  =====  =====================================
+The layout change is written by hand in ``functional_1.tcl``, which finds
+each gate's inputs by the RTL's register names and port names. A trial
+synthesis of the register block alone, before and after, kept its 158 flops
+and 744 cells, so a resynthesized cone would have replaced far more than
+the change needs. The gates are given in the following table. Every SDFH
+has QN only, so each term is taken from a register's QN.
 
-In the trial netlist the reset reached the count through 33 cells of its own
-and one cell that it shares with other flops, which takes one more gate.
+=====================================  ======  ==========================================
+Gates                                  Cells   Function
+=====================================  ======  ==========================================
+NOR3, NOR3, AND2, NAND3                4       not (request_sync and armed and not port_ack
+                                               and hold_write and hold_index = 7)
+AND2 at each count register's D        33      D and not clear, for flits_low, flits_high
+                                               and flits_low_full
+OR5, OR5, NOR2, NOR2, AND5, AND2, INV  7       An ID read ending: psel, not pwrite,
+                                               paddr[11:2] = 0, not pready, apb_state =
+                                               0, preset synchronizer out of reset
+AND2 and OR2 at prdata[0] and [1]      2       ID bits 0 and 1 forced to 0 and 1
+=====================================  ======  ==========================================
+
+The preset term is read at the synchronizer's last flop. The RTL takes
+``presetn`` from its pin instead while ``test_mode`` is 1, where ``scan_en``
+keeps the read register's D pins out of use. The targets of the change are
+derived in the specification, section 11.4.
 
 3. Making the patch
 ===================
 
-``make eco_source`` copies ``rtl/``, ``tb/`` and ``tests/cases/`` to
+``make eco_source`` copies ``rtl/``, ``tb/``, ``constraints/`` and ``tests/cases/`` to
 ``build/eco1/src``, applies the patch there and writes
 ``build/eco1/design.json``, which names the copy's files. To change the
 patch, edit the files in ``build/eco1/src`` and run ``make eco_patch``, which
@@ -126,3 +140,25 @@ Released, revision 1                       registers,           ID reads 0x44514
 Revision 2 with the flit of the clear's    registers            FLITS reads 54 after the clear that met a flit,
 cycle counted                                                   where 53 are expected.
 =========================================  ===================  ==================================================
+
+5. Layout
+=========
+
+``make eco_synth`` synthesizes the patched RTL with the top's own
+synthesis rule in ``build/eco1/synth``, for sign-off's equivalence check.
+``make eco_layout`` runs ``functional_1.tcl`` on the released top's
+``6_final.odb`` in ``build/eco1/flow`` and then the flow's own final steps,
+which write the GDS and the reports. Sign-off judges the result with
+``signoff/dqm_eco1.toml``, whose ``[frozen]`` table starts from the released
+database and whose goals are the targets of the specification, section
+11.4. ``make signoff`` runs both targets, that configuration and the own
+scripts on the ECO's database after the released top's steps.
+
+The script has been run up to its global route on the routed top of run
+top clock 2 (sign-off run dqm.signoff_8), which is not a release. It added
+the 46 gates and three BUFx6f on the clear's net of 33 loads (the
+NAND3 was sized up), moved no released cell (0.8 um of displacement in
+all, over the new cells alone), and left 108 nets to route. The new paths
+read +404.9 ps of setup and +52.1 ps of hold on placement estimates. Its
+detailed route, the final steps and sign-off have not been run yet; they
+run on the released top once release 1.1 exists.

@@ -1,3 +1,15 @@
+diff -ruN released/constraints/dqm_func.sdc src/constraints/dqm_func.sdc
+--- released/constraints/dqm_func.sdc
++++ src/constraints/dqm_func.sdc
+@@ -202,7 +202,7 @@
+ # synchronized request is high, at least two clk_port edges after they
+ # settled.
+ set held_request  [get_cells {u_apb_regs.hold_index* u_apb_regs.hold_write*}]
+-set port_side     [get_cells {u_apb_regs.port_rdata* u_apb_regs.lane_err_clear*}]
++set port_side     [get_cells {u_apb_regs.port_rdata* u_apb_regs.lane_err_clear* u_apb_regs.flits_*}]
+ 
+ # held APB request into the clk_port registers
+ set_max_delay 1111 -ignore_clock_latency -from $held_request -to $port_side
 diff -ruN released/rtl/top/dqm_apb_regs.sv src/rtl/top/dqm_apb_regs.sv
 --- released/rtl/top/dqm_apb_regs.sv
 +++ src/rtl/top/dqm_apb_regs.sv
@@ -10,7 +22,7 @@ diff -ruN released/rtl/top/dqm_apb_regs.sv src/rtl/top/dqm_apb_regs.sv
  
    // handshake wires
    logic       request;
-@@ -277,9 +277,14 @@
+@@ -280,9 +280,14 @@
    logic [15:0] flits_high;
    logic        flits_low_full;
    logic [31:0] flits;

@@ -179,7 +179,16 @@ SIGNOFF_STEPS := \
   floorplan_lane:lane_final \
   floorplan_top:top_final \
   scan_shift:lane_final,top_final \
-  xprop:
+  xprop: \
+  eco_synth:lane_abstract \
+  eco_layout:top_final \
+  signoff_eco1:signoff_lane,eco_synth,eco_layout \
+  flat_timing_eco1:lane_final,eco_layout \
+  clock_skew_eco1:lane_final,eco_layout \
+  handoff_eco1:lane_final,eco_layout \
+  vt_share_eco1:lane_final,eco_layout \
+  scan_shift_eco1:lane_final,eco_layout \
+  xprop_eco1:
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
@@ -279,3 +288,43 @@ signoff_step_scan_shift:
 
 signoff_step_xprop:
 	$(MAKE) --no-print-directory xprop
+
+# ----------------------------------------------------------------------------
+# Functional ECO 1
+# ----------------------------------------------------------------------------
+# The ECO is made on the routed top built above, judged by its own
+# configuration, and measured by the same own checks on its database.
+SIGNOFF_ECO1_OUT ?= $(SIGNOFF)/signoff.dqm_eco1
+SIGNOFF_ECO1      = $(MAKE) --no-print-directory CHECK_OUT=$(SIGNOFF_CHECKS)/eco1 \
+                    SIGNOFF_TOP_OUT=$(SIGNOFF_ECO1_OUT) CHECK_TOP_DB=$(ECO1_RESULTS)/6_final.odb \
+                    CHECK_SDC_func=$(abspath $(ECO1_SDC))
+
+signoff_step_eco_synth:
+	$(MAKE) --no-print-directory eco_synth
+
+signoff_step_eco_layout:
+	$(MAKE) --no-print-directory eco_layout
+
+signoff_step_signoff_eco1:
+	signoff run signoff/dqm_eco1.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO1_OUT)
+	$(SIGNOFF_VERDICT) $(SIGNOFF_ECO1_OUT)/report.json
+
+signoff_step_flat_timing_eco1:
+	$(SIGNOFF_ECO1) check_flat_timing CHECK_SCOPE=top
+
+signoff_step_clock_skew_eco1:
+	$(SIGNOFF_ECO1) check_clock_skew CHECK_SCOPE=top
+
+signoff_step_handoff_eco1:
+	$(SIGNOFF_ECO1) check_capture_skew CHECK_SCOPE=top
+
+signoff_step_vt_share_eco1:
+	$(SIGNOFF_ECO1) check_vt_share CHECK_LANE_DB=$(LANE_RESULTS)/6_final.odb
+
+signoff_step_scan_shift_eco1:
+	$(SIGNOFF_ECO1) check_scan_shift CHECK_SCAN_TOP=$(ECO1_RESULTS)/6_final.v
+
+signoff_step_xprop_eco1:
+	$(MAKE) --no-print-directory xprop SCRATCH=$(ECO1)/xprop \
+	  RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")"
+
