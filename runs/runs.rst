@@ -40,6 +40,7 @@ release 1.0         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0  
 release 1.0         dqm       sign-off     0.0       0          +8.2 (SS)    0         0       5,298
 top names 1         dqm       placement    --        --         --           --        --      4,884
 top clock 2         dqm       sign-off     -263.1    -263       +1.9 (FF)    0         0       5,624
+top lockup 1        dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,541
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -152,3 +153,8 @@ The records are:
   differed and why, the cluster trees by bisection, the register files'
   tree, the trunk's repeaters, the clock at each stage, and sign-off run
   dqm.signoff_8 with the own scripts.
+* top lockup 1: "Run record: top lockup latches and reset placement", the
+  lockup latches of chains 1 to 7 beside their segments' first flops, the
+  reset flop at the middle of the lane row, sign-off runs dqm.signoff_9
+  to dqm.signoff_11 with the lane's dqm_lane.signoff_6, and the own
+  scripts.

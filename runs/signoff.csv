@@ -3,20 +3,20 @@ dqm,bench_full_flit_pct,100
 dqm,bench_uncontended_latency_cycles,12
 dqm,bench_workload_end_ns,2747.2
 dqm,bench_workload_start_ns,525.2
-dqm,cell_area_um2,5297.88
+dqm,cell_area_um2,5541
 dqm,core_area_um2,82761.5
 dqm,die_area_um2,84176.7
-dqm,excepted_endpoints,5746
+dqm,excepted_endpoints,5744
 dqm,exceptions,27
-dqm,hold_slack_ns,0.008229
+dqm,hold_slack_ns,0.008137
 dqm,max_delays_ns,1.111
 dqm,multicycles,-1
 dqm,period_ns,1.111
-dqm,power_mw,135.679
+dqm,power_mw,137.076
 dqm,setup_slack_ns,0
-dqm,synth_cells,30726
-dqm,timed_endpoints,20019
-dqm,wire_length_um,800104
+dqm,synth_cells,30480
+dqm,timed_endpoints,19965
+dqm,wire_length_um,790454
 dqm_lane,bench_full_flit_pct,100
 dqm_lane,bench_uncontended_latency_cycles,12
 dqm_lane,bench_workload_end_ns,2747.2

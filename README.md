@@ -11,10 +11,10 @@ corner, as a top level `dqm` and eight copies of one hardened lane partition
 
 ![Routed top level, coloured by unit](runs/pictures/dqm_routed.png)
 
-The picture shows the routed top of run top clock 2 (commits 504d58e and
-21a59da, 455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
-(`make picture_top_routed`) from the database that run dqm.signoff_8
-judged: the eight lane partitions along the south edge (light blue), the row of ten register files
+The picture shows the routed top of run top lockup 1 (commit f9c9dc6,
+455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
+(`make picture_top_routed`) from the database that runs dqm.signoff_9 to
+dqm.signoff_11 judged: the eight lane partitions along the south edge (light blue), the row of ten register files
 (grey), the write merge between them (green), the queue manager (red), the
 flit packer under the north edge (blue), the arbiter (orange) and the APB
 registers on the west edge (purple). The routed lane alone is shown in
@@ -36,26 +36,26 @@ the top's cluster trees built by bisection, the register files on a tree
 of their own, repeaters on the trunk's legs, the taps picked on the
 global route's and the routed top's parasitics, closure margins in every
 class (specification, section 11.3), and object walks by name, so that a
-rebuild repeats. Their first build, run "top clock 2" (commits 504d58e and
-21a59da, NUM_CORES 8), was judged by sign-off run dqm.signoff_8. It is
-SIGNOFF FAIL on two checks, which stand in `signoff/pending`: one
-functional-mode scan path after lockup latch 7 misses setup by 263.1 ps
-at SS, and the rtl check, which passes on the placed top, finds 4 of 5,420
-registers differing on the routed one. The record check also fails,
-because the figures moved from release 1.0's recorded ones (cell area
-5,623.8 against 5,297.9 um2). Every other check passes. The own scripts
-on its extraction give clk_port skew 58.1 ps at SS and 64.6 ps at FF over
-all 31,612 sinks (99.0 and 89.0 ps on release 1.0), a worst clock tree
-pin of 145.2 ps at SS against the tree's 150 ps, and every lane within
-its capture and TX budgets. Flat timing fails at SS on the same scan path
-and on one functional path, the top's reset flop to lane 7 (-53.1 ps),
-which the top's sign-off through the lane's timing view passes; it also
-stands in `signoff/pending`. The rtl miss is mended in the RTL of this
-commit, where the lanes' held pool counts keep only the bits they can
-hold: the rtl check then passes on the tree stage's database (run
-dqm_fix.rtl_4_cts, 5,372 of 5,372 registers), and the routed top of that
-RTL is not built yet. Release 1.1 and the second build at another thread
-count were not made.
+rebuild repeats. Their first build, run "top clock 2", failed sign-off on
+a scan link after lockup latch 7 (-263.1 ps at SS), on the rtl check, and
+in flat timing on the reset path to lane 7 (-53.1 ps). The RTL was then
+mended (commit 233ff8c), the lockup latches of chains 1 to 7 stand beside
+their segments' first flops and the reset flop at the middle of the lane
+row (commit f9c9dc6, run record "top lockup latches and reset placement").
+
+That build, run "top lockup 1" (commit f9c9dc6, NUM_CORES 8), passes every
+check of sign-off run dqm.signoff_11 with the lane's dqm_lane.signoff_6,
+whose figures are recorded in `runs/signoff.csv`, and every own script on
+the extraction of dqm.signoff_9 (the same layout): clk_port skew 52.4 ps
+at SS and 53.2 ps at FF over 31,587 sinks, insertion 415.4 and 282.6 ps,
+worst tree pin 93.0 ps at SS against 150 ps, flat hold +9.1 / +6.4 ps in
+func and +32.3 / +8.4 ps in shift at SS / FF, worst register-to-register
+setup +27.1 ps at SS, sign-off setup 0.0 ps (the lockup latches borrow),
+every lane within its capture and TX budgets, IR drop 1.093%, cell area
+5,541.0 um2, power 137.08 mW. `signoff/pending` is empty. This is a
+working build, not a release: release 1.1 (`make signoff` on a clean
+clone) and the second build of the same commit at NUM_CORES 4 are not
+made yet, so the hand-off is still release 1.0.
 
 The table below gives release 1.0's figures. The first build of the
 current sources is compared with them in run record "top clock trees by
@@ -149,14 +149,19 @@ weaknesses are known:
   repairs).
 - The flow leaves scan_en free, so its functional rounds time the scan
   inputs as well, which sign-off does too through the lockup latches. On
-  the first build of the current sources the rounds reported the path of
-  lockup latch 7 at about -263 ps after every repair, and could not mend
-  it (see `signoff/pending`).
-- Hold at FF on that build came out at +1.9 ps in sign-off
+  run top clock 2 the rounds reported the path of lockup latch 7 at about
+  -263 ps after every repair, and could not mend it; run top lockup 1
+  moved the latches instead.
+- Hold at FF on run top clock 2 came out at +1.9 ps in sign-off
   (lnk_crd_req[1] to u_arbiter.returned_req[1]) against the flow's 10 ps
   margin, which the flow's last round read as met. The north inputs'
-  budgets count from the mean clk_port arrival at the registers; why the
-  two readings differ was not looked into.
+  budgets count from a register at the mean clk_port arrival, which the
+  flow picks with both corners loaded and sign-off with one, so the
+  reference can differ. Run top lockup 1 reads +10.1 ps there.
+- The lane's timing view gives each input's setup and hold as a scalar at
+  an ideal input slew, so a top wire that reaches a lane pin slowly reads
+  better through the view than flat (31.9 ps against -53.1 ps on the
+  reset path of run top clock 2). Only the flat timing script sees it.
 - The top's wire estimates are scaled to sign-off's extraction of the old
   routed top. The scaling applies to clock nets as well, so at global route
   the tree's insertion reads 452.1 ps at SS at global route on route 5
