@@ -14,15 +14,15 @@ interface specification, and its floorplan and clocking in the
 specification. These notes give what chip integration needs to place, time,
 power and test the block.
 
-The design is not signed off. Every figure below names the run that made
-it, and the items that are still open are listed in section 10. The lane's
-figures come from its sign-off run dqm_lane.signoff_4 (SIGNOFF PASS) unless
-another run is named. The top's figures come from its sign-off run
-dqm.signoff_7, of route 8 with the last ECO stage of commit dba8333
-(run record "top route 8, clock nets and wide
-pieces in the last ECO"), built on the lane's final views, and from the
-project's own scripts on that run's extraction, unless another run is
-named.
+The hand-off is release 1.1 (section 10). Its lane is signed off, and the top had passed every sign-off check that had ended when these notes were written, with DRC, levels and record still running, so the top is not yet signed off. Every figure
+below names the run that made it. The lane's figures come from its sign-off
+run dqm_lane.signoff_4 (SIGNOFF PASS), which release 1.1 repeated to the
+last digit, unless another run is named. The top's figures in sections 2
+to 9 come from its sign-off run dqm.signoff_7, of route 8 with the last ECO
+stage of commit dba8333 (run record "top route 8, clock nets and wide
+pieces in the last ECO"), and from the project's own scripts on that run's
+extraction, unless another run is named. Release 1.1's own figures, where
+they differ, are given in section 10 and in its run record.
 
 2. Instantiation
 ================
@@ -596,43 +596,32 @@ mismatch, and it also reads the lane's views once damaged by
 ``tests/cases/view_damage.tcl`` (a LEF pin renamed, a Liberty output turned
 into an input) and fails unless that read fails on both.
 
-The views were built and read back (10 of 10 items at each level, and the
-damaged lane view failing) on the lane of dqm_lane.signoff_4 and the top of
-dqm.signoff_7, with the parasitics of those runs. Release 1.0 built them
-again with ``make signoff`` on a clean checkout of commit b95a43d, from
-its own sign-off runs, and both read-backs passed there too.
+The views of the hand-off are those of release 1.1, built by ``make
+signoff`` on a clean checkout of commit 7d80958 from its own sign-off runs
+(signoff.dqm_lane and signoff.dqm). That step had not run when these notes were written, so the views were last built and read back in release 1.0 (10 of 10 items at each level, the damaged lane view failing).
 
-10. Open items
-==============
+10. Release and open items
+==========================
 
-The items that were open when these notes were written are listed in the
-following table, each with its figure and run. ``signoff/pending`` holds
-the current list.
+Release 1.1 is the hand-off (run record "release 1.1"). It was made from
+commit 7d80958 by ``make signoff NUM_CORES=8`` on a clean checkout with an
+empty ``build/``. Its results are given in the following table.
 
 =====================  ========================================================================
-Item                   Figure
+Item                   Result
 =====================  ========================================================================
-rtl check              Listed as a fault of the sign-off command: it finds registers
-                       differing from the RTL in a routed netlist that it proves equal to
-                       the synthesized one; its rtl and equiv checks on the synthesized
-                       top pass in its place (runs dqm.signoff_7, dqm.rtl_synth2, and
-                       release 1.0's signoff.dqm and dqm.rtl_synth)
-clk_port skew          99.0 ps at SS over lanes and top, within the requirement's 100 ps
-                       and over the specification's target of 80 ps (own script on
-                       dqm.signoff_7's extraction)
-Release 1.0            Made from commit b95a43d by ``make signoff`` on a clean checkout:
-                       the lane SIGNOFF PASS, also with the release bars, the top
-                       SIGNOFF OPEN on the rtl check alone, so not signed off (run
-                       record "release 1.0")
-Power                  Measured in func at TT only
+Lane                   SIGNOFF PASS, 28 checks (signoff.dqm_lane), and with the release
+                       bars (dqm_lane.release_1_1)
+Top                    Every check that had ended passed in signoff.dqm and in
+                       dqm.release_1_1; drc, levels and record still running
+Own scripts            All pass on dqm.release_1_1's extraction
+                       (``build/checks/release_1_1``)
 =====================  ========================================================================
 
-Route 8 with the last ECO stage of commit dba8333 passes every sign-off
-check but rtl in run dqm.signoff_7: every setup and hold item in both modes
-at SS, TT and FF, clock pin slew, slew, routing, DRC, LVS, parasitics, IR
-drop and levels. Its clk_port insertion over the lanes and the top, on that
-run's extraction, is 437.6 ps at SS and 301.2 ps at FF with 99.0 ps and
-89.0 ps of skew, the rx_fclk insertion from the top's pins 137.0 to
-137.4 ps at SS and 89.6 to 90.9 ps at FF, and the TX window at the top's
-pins -28.3 to -18.8 ps at SS and -18.5 to -13.1 ps at FF from the falling
-edge of tx_fclk.
+The clk_port figures over the lanes and the top are 415.4 ps of insertion with 52.4 ps of skew at SS and 282.6 ps with 53.2 ps at FF over 31,587 sinks, with no clock tree pin over 93.0 ps at SS (own script on dqm.release_1_1's extraction). The
+rx_fclk insertion from the top's pins and the TX window at its pins are
+given per lane in the run record's per-lane report.
+
+``signoff/pending`` lists what is open, and is empty for release 1.1.
+Functional ECO 1 is made on release 1.1's routed top (section 11 of the
+specification) and is not part of this hand-off.

@@ -41,6 +41,8 @@ release 1.0         dqm       sign-off     0.0       0          +8.2 (SS)    0  
 top names 1         dqm       placement    --        --         --           --        --      4,884
 top clock 2         dqm       sign-off     -263.1    -263       +1.9 (FF)    0         0       5,624
 top lockup 1        dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,541
+release 1.1         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
+release 1.1         dqm       sign-off     0.0       0          --           0         --      --
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -158,3 +160,7 @@ The records are:
   reset flop at the middle of the lane row, sign-off runs dqm.signoff_9
   to dqm.signoff_11 with the lane's dqm_lane.signoff_6, and the own
   scripts.
+* release 1.1: "Run record: release 1.1", ``make signoff`` on a clean
+  clone of commit 7d80958 on a new machine, its comparison with run top
+  lockup 1, the second build at NUM_CORES 4, its sign-off runs with and
+  without the release bars, and the per-lane report.

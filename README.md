@@ -11,10 +11,11 @@ corner, as a top level `dqm` and eight copies of one hardened lane partition
 
 ![Routed top level, coloured by unit](runs/pictures/dqm_routed.png)
 
-The picture shows the routed top of run top lockup 1 (commit f9c9dc6,
+The picture shows the routed top of release 1.1 (commit 7d80958,
 455.6 x 184.8 um), drawn by `scripts/layout_picture.py`
-(`make picture_top_routed`) from the database that runs dqm.signoff_9 to
-dqm.signoff_11 judged: the eight lane partitions along the south edge (light blue), the row of ten register files
+(`make picture_top_routed`) from the database that its sign-off runs
+signoff.dqm and dqm.release_1_1 judged, and equal to the file drawn from
+run top lockup 1: the eight lane partitions along the south edge (light blue), the row of ten register files
 (grey), the write merge between them (green), the queue manager (red), the
 flit packer under the north edge (blue), the arbiter (orange) and the APB
 registers on the west edge (purple). The routed lane alone is shown in
@@ -22,91 +23,75 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 ## Status
 
-The design is **not signed off**. Release 1.0 (run record "release 1.0",
-commit b95a43d) is the last hand-off: its lane is SIGNOFF PASS and its top
-SIGNOFF OPEN on the rtl check alone, with every own script passing. A
-rebuild of release 1.0 on another machine of the same kind did not repeat
-it: the top failed its electrical check (a clock net at 358 ps of slew)
-and the clk_port skew (113.7 ps at SS). The cause and the changes that
-followed are in run record "top clock trees by bisection, reproduction".
+Release 1.1 (run record "release 1.1", commit 7d80958) is the hand-off.
+It is one `make signoff NUM_CORES=8` on a clean clone with an empty
+`build/`, on a newly installed machine of the same kind. Its lane is SIGNOFF PASS (signoff.dqm_lane, 28 checks) and passes with
+the release bars too (dqm_lane.release_1_1). The top's two sign-off runs
+(signoff.dqm, and dqm.release_1_1 with the release bars) had passed every
+check that had ended when this commit was written, setup and hold at every
+corner and mode, electrical, routing, LVS, IR drop, crossings, rtl and
+equiv among them, while DRC, levels and record were still running. The
+top is therefore not yet signed off. Every own script passed on
+dqm.release_1_1's extraction (`build/checks/release_1_1`).
 
-The sources of this commit carry those changes: every register of the top
-under its RTL name (run record "top register names and the rtl check"),
-the top's cluster trees built by bisection, the register files on a tree
-of their own, repeaters on the trunk's legs, the taps picked on the
-global route's and the routed top's parasitics, closure margins in every
-class (specification, section 11.3), and object walks by name, so that a
-rebuild repeats. Their first build, run "top clock 2", failed sign-off on
-a scan link after lockup latch 7 (-263.1 ps at SS), on the rtl check, and
-in flat timing on the reset path to lane 7 (-53.1 ps). The RTL was then
-mended (commit 233ff8c), the lockup latches of chains 1 to 7 stand beside
-their segments' first flops and the reset flop at the middle of the lane
-row (commit f9c9dc6, run record "top lockup latches and reset placement").
+Release 1.1 carries the changes that followed the rebuild of release 1.0
+on another machine, which had failed the top's electrical check (a clock
+net at 358 ps of slew) and the clk_port skew (113.7 ps at SS): every
+register of the top under its RTL name (run record "top register names
+and the rtl check"), the top's cluster trees built by bisection, the
+register files on a tree of their own, repeaters on the trunk's legs, the
+taps picked on the global route's and the routed top's parasitics,
+closure margins in every class (specification, section 11.3), object
+walks by name so that a rebuild repeats (run record "top clock trees by
+bisection, reproduction"), and the lockup latches of chains 1 to 7 beside
+their segments' first flops with the reset flop at the middle of the lane
+row (run record "top lockup latches and reset placement").
 
-That build, run "top lockup 1" (commit f9c9dc6, NUM_CORES 8), passes every
-check of sign-off run dqm.signoff_11 with the lane's dqm_lane.signoff_6,
-whose figures are recorded in `runs/signoff.csv`, and every own script on
-the extraction of dqm.signoff_9 (the same layout): clk_port skew 52.4 ps
-at SS and 53.2 ps at FF over 31,587 sinks, insertion 415.4 and 282.6 ps,
-worst tree pin 93.0 ps at SS against 150 ps, flat hold +9.1 / +6.4 ps in
-func and +32.3 / +8.4 ps in shift at SS / FF, worst register-to-register
-setup +27.1 ps at SS, sign-off setup 0.0 ps (the lockup latches borrow),
-every lane within its capture and TX budgets, IR drop 1.093%, cell area
-5,541.0 um2, power 137.08 mW. `signoff/pending` is empty. This is a
-working build, not a release: release 1.1 (`make signoff` on a clean
-clone) and the second build of the same commit at NUM_CORES 4 are not
-made yet, so the hand-off is still release 1.0.
+The release repeats run "top lockup 1", the build of the same flow inputs
+on the previous machine: every router pass gave the same marker count,
+every clock report of the flow the same insertion and skew, and the
+layout picture is the same file. The own scripts give its figures to the digit. A second build at NUM_CORES 4
+was byte for byte the release's through global route and had not ended
+(run record "release 1.1", section 2), so the margin against a layout
+that moves is shown only by the margins themselves.
 
-The table below gives release 1.0's figures. The first build of the
-current sources is compared with them in run record "top clock trees by
-bisection, reproduction", section 6.
-
-Lane figures are from run dqm_lane.signoff_4 (commit 0f93c94, the lane ECO
-stage run at NUM_CORES 8). Figures marked "route 5" come from the detailed
-route of commit fc31701 with the pass databases of commit 1549742
-(NUM_CORES 8) and from sign-off run dqm.route5_noeco on it (signoff 1.6d,
--j 6) with the project's own scripts on that run's extraction. Figures
-marked "port buffers" come from the placement with the credit-return port
-buffers (commit 69668fc) built to global route in a scratch build at
-NUM_CORES 4. Figures marked "top route 4" are the flow's own estimates at
-global route on the sources of commit b80c16b. Bench figures are from
-bench.top_mut3 and bench.lane_bench3 (commit c7e6149). Figures marked
-"route 7" come from sign-off run dqm.signoff_2 (signoff 1.6d, -j 6,
-recorded) on the post-route stages of commit 44f687e at NUM_CORES 8.
-Figures marked "ECO 5" come from sign-off run dqm.signoff_7 (signoff
-1.6d, -j 12, recorded) on route 8 with the last ECO stage of commit
-dba8333 at NUM_CORES 8, and those marked "ECO 5, own script" from the
-project's own scripts on that run's extraction. A row that names another run says so.
+The table below gives release 1.1's figures. Lane figures are from its
+sign-off run signoff.dqm_lane and top figures from signoff.dqm (signoff
+1.6d, -j 8), both made by `make signoff` on commit 7d80958, and rows
+marked "own script" from the project's scripts that the same `make
+signoff` ran on those runs' extraction (`build/checks/signoff`). The lane's
+figures equal those of release 1.0 to the last digit.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Full flits, workload run | at least 99% | 100% | dqm_lane.signoff_4, bench.top_mut3 |
-| Uncontended latency | at most 14 cycles | 12 cycles | same runs |
-| RTL line and branch coverage | 90% each | top 98.8% and 98.1%, lane 100% and 100% | bench.top_mut3, dqm_lane.signoff_4 |
-| Mutants | 85% of 30, 70% of 20 | top 96.7% and 100%, lane 93.3% and 85% | bench.top_mut3, dqm_lane.signoff_4 |
+| Full flits, workload run | at least 99% | 100% | both sign-off runs |
+| Uncontended latency | at most 14 cycles | 12 cycles | both sign-off runs |
+| RTL line and branch coverage | 90% each | top checked by both runs (coverage passes), lane 100% and 100% | both sign-off runs |
+| Mutants | 85% of 30, 70% of 20 | top checked by both runs (mutants passes), lane 93.3% and 85% | both sign-off runs |
 | Lane outline and utilization | 1 x 2, 58%, at most 4,940 um2 | 49.68 x 99.36 um (4,936 um2), 58.7% placed | run record "lane receive tree and second sign-off" |
-| Lane setup slack, SS and FF | 0 | +15.6 ps and +31.2 ps (func) | dqm_lane.signoff_4 |
-| Lane hold slack, FF | 0 | func +7.2 ps, shift +4.4 ps | dqm_lane.signoff_4 |
-| Lane routing, DRC, LVS, IR drop | clean, 1.5% | pass, pass, pass, 0.39% | dqm_lane.signoff_4 |
-| Capture skew, SS and FF | at most 80 ps | 10.0 ps and 10.6 ps | dqm_lane.signoff_4, own script |
-| TX pin window, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | dqm_lane.signoff_4, own script |
-| rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | dqm_lane.signoff_4, own script |
-| clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | dqm_lane.signoff_4, own script |
-| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 437.6 ps and 99.0 ps at SS, 301.2 ps and 89.0 ps at FF over 31,612 sinks of lanes and top | ECO 5, own script |
-| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.4 ps at SS, 89.6 to 90.9 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | ECO 5, own script |
-| Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), +4.54 ns shift; every corner met | ECO 5 |
-| Top hold slack | 0 | +8.2 ps func at SS, +10.1 ps at FF in func, +10.2 ps in shift | ECO 5 |
-| TX window at the top's pins | within 70 ps of the falling edge | -28.3 to -18.8 ps at SS, -18.5 to -13.1 ps at FF (flat, all eight lanes) | ECO 5, own script |
-| Flat timing over lanes and top | 0 in every mode | setup met in both modes; hold +9.2 and +6.4 ps func, +36.0 and +8.4 ps shift at SS and FF | ECO 5, own script |
-| Top clock pin slew at TT | 60 ps | no pin over 60 ps of 5,434 | ECO 5 |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | 0 pins over, worst 316.2 ps at SS against 320; every port buffered | ECO 5 |
-| Top routing, DRC, LVS | clean | pass, pass, pass | ECO 5 |
-| Top IR drop | 1.5% | 1.070% VDD, 1.099% VSS | ECO 5 |
-| Crossings and structure at the top | every crossing listed | every item passes | ECO 5 |
-| SLVT share | at most 32% | lane 11.2%, top 16.2% of 39,016 cells | ECO 5, own script |
-| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,638 or 5,639 flops, 5,703 or 5,704 bits each, 0 differ | ECO 5, `make check_scan_shift` |
-| Hand-off views read back | pins and arcs equal the RTL ports | both levels 10 of 10, damaged view fails | `make views` on the lane (dqm_lane.signoff_4) and on dqm.signoff_7's database, and again in release 1.0 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF OPEN (28 checks pass; rtl open as a fault of the command, its stand-in on the synthesized top passes) | dqm_lane.signoff_4, dqm.signoff_7; the same in release 1.0, where the lane also passes with the release bars |
+| Lane setup slack, SS and FF | 0 | +15.6 ps and +31.2 ps (func) | signoff.dqm_lane |
+| Lane hold slack, FF | 0 | func +7.2 ps, shift +4.4 ps | signoff.dqm_lane |
+| Lane routing, DRC, LVS, IR drop | clean, 1.5% | pass, pass, pass, 0.39% | signoff.dqm_lane |
+| Capture skew in the lane alone, SS and FF | at most 80 ps | 10.0 ps and 10.6 ps | own script on dqm_lane.release_1_1, equal to dqm_lane.signoff_4 |
+| TX pin window in the lane alone, SS and FF | within 70 ps of the falling edge | -11.5 to -0.2 ps, -8.7 to -4.6 ps | own script on dqm_lane.release_1_1, equal to dqm_lane.signoff_4 |
+| rx_fclk insertion in the lane | at most 150 ps | 135.9 ps at SS, 88.8 ps at FF | own script on dqm_lane.release_1_1, equal to dqm_lane.signoff_4 |
+| clk_port insertion in the lane | its 230 ps share of 600 ps | 207.8 ps at SS, 133.9 ps at FF, skew 23.7 ps | own script on dqm_lane.release_1_1, equal to dqm_lane.signoff_4 |
+| Top clk_port insertion and skew, routed | 600 ps and 100 ps | 415.4 ps and 52.4 ps at SS, 282.6 ps and 53.2 ps at FF over 31,587 sinks of lanes and top | own script |
+| clk_port tree slew | 150 ps at SS, TT and FF | 93.0 ps at SS, 85.0 ps at TT, 82.1 ps at FF at worst, no pin of 45,139 over | own script |
+| rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.4 ps at SS, 89.4 to 89.8 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | own script |
+| Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), worst register-to-register +27.1 ps; sign-off slack check passes at every corner | signoff.dqm, own script |
+| Top hold slack | 0 | sign-off slack check passes at every corner and mode; flat +9.1 ps func at SS, +6.4 ps at FF | signoff.dqm |
+| TX window at the top's pins | within 70 ps of the falling edge | -28.4 to -18.8 ps at SS, -18.7 to -13.1 ps at FF (flat, all eight lanes) | own script |
+| Flat timing over lanes and top | 0 in every mode | setup met in both modes, worst register-to-register +27.1 ps at SS (`u_queue_mgr.sel_hdr[7]` to `u_lane7/u_line_asm.hdr_beat[53]`) and +421.5 ps at FF; hold +9.1 and +6.4 ps func, +32.3 and +8.4 ps shift at SS and FF | own script |
+| Top clock pin slew at TT | 60 ps | clocks check passes | signoff.dqm |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | electrical check passes (13 of 13 items) | signoff.dqm |
+| Top routing, DRC, LVS | clean | routing and LVS pass, DRC still running | signoff.dqm |
+| Top IR drop | 1.5% | ir check passes | signoff.dqm |
+| Crossings and structure at the top | every crossing listed | every item passes | signoff.dqm |
+| SLVT share | at most 32% | lane 11.2%, top 17.9% of 40,624 cells | own script |
+| Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,700 or 5,701 bits each, 0 differ | own script, `make check_scan_shift` |
+| Hand-off views read back | pins and arcs equal the RTL ports | not yet run in release 1.1 (the step follows the top's sign-off) | `make views` in release 1.1 |
+| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, also with the release bars; top: every ended check passes, DRC, levels and record still running | signoff.dqm_lane, signoff.dqm, dqm_lane.release_1_1, dqm.release_1_1 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
@@ -119,11 +104,6 @@ weaknesses are known:
   widens such pieces.
 - The last ECO stage is one make stage: a change to its repair runs its
   clock session and that session's route again (about 33 minutes).
-- clk_port skew over lanes and top is 99.0 ps at SS on ECO 5 (92.2 ps on
-  route 8 before the last ECO stage's clock session), within the
-  requirement's 100 ps by 1 ps and over the specification's 80 ps target.
-  The top's earliest sink moved from 344.1 to 338.6 ps and its latest from
-  436.3 to 437.6 ps.
 - Sign-off's DRC deck runs on 175 of the die's 874 windows. The short
   double-width pieces that it flagged once are searched in the whole
   database by the last ECO stage, which found one.
@@ -157,7 +137,7 @@ weaknesses are known:
   margin, which the flow's last round read as met. The north inputs'
   budgets count from a register at the mean clk_port arrival, which the
   flow picks with both corners loaded and sign-off with one, so the
-  reference can differ. Run top lockup 1 reads +10.1 ps there.
+  reference can differ. Release 1.1 reads +6.4 ps in flat timing there.
 - The lane's timing view gives each input's setup and hold as a scalar at
   an ideal input slew, so a top wire that reaches a lane pin slowly reads
   better through the view than flat (31.9 ps against -53.1 ps on the
@@ -172,6 +152,14 @@ weaknesses are known:
   itself. The earlier attempts over kept wires that did not converge ran
   in sessions that had extracted the database, which drops the router's
   patch shapes.
+- The worst signal slew of release 1.1 is about 264 ps (263.6 ps in run top lockup 1, whose layout it repeats) at SS, over the
+  flow's repair target of 256 ps (80% of Liberty's 320 ps) and under the
+  limit. The flow's last repair reads it with both corners loaded on its
+  own extraction, and sign-off one corner at a time on its own.
+- The thread count does not move the top's layout (run record "release
+  1.1", section 2), so a second build at another thread count repeats the
+  release and does not test the closure margins. No build so far has
+  moved the layout as the rebuild of release 1.0 on another machine did.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
   only in test mode with a tile clock running.
 
