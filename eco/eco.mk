@@ -62,6 +62,7 @@ eco_synth: eco_source
 # changed nets. The flow's own final steps then write the GDS and reports.
 ECO1_FLOW    := $(ECO1)/flow
 ECO1_RESULTS := $(ECO1_FLOW)/results/asap7/dqm/base
+ECO1_REPORTS := $(ECO1_FLOW)/reports/asap7/dqm/base
 ECO1_STAMPS  := $(ECO1)/stamps
 ECO1_START   := $(TOP_RESULTS)/6_final.odb
 ECO1_SDC     := $(ECO1_SOURCE)/constraints/dqm_func.sdc
@@ -87,5 +88,9 @@ $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/layout.sum
 	$(ECO1_ORFS) ECO_ROOT=$(CURDIR) ECO_START_DB=$(abspath $(ECO1_START)) ECO_SDC=$(abspath $(ECO1_SDC)) \
 	  ECO_DROUTE_ARGS='$(TOP_ARGS_droute)' RUN_LOG_NAME_STEM=5_5_eco1 run RUN_SCRIPT=eco/functional_1.tcl
 
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
+# No net of the changed top may be left open, as in the top's own flow
+$(ECO1_REPORTS)/5_5_opens.rpt: $(ECO1_RESULTS)/5_route.odb flow/dqm/check_opens.tcl
+	$(ECO1_ORFS) RUN_LOG_NAME_STEM=5_5_opens run RUN_SCRIPT=flow/dqm/check_opens.tcl || { rm -f $@; exit 1; }
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb $(ECO1_REPORTS)/5_5_opens.rpt
 	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

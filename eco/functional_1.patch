@@ -69,27 +69,29 @@ diff -ruN released/tb/dqm_link.sv src/tb/dqm_link.sv
 diff -ruN released/tb/dqm_ref_model.sv src/tb/dqm_ref_model.sv
 --- released/tb/dqm_ref_model.sv
 +++ src/tb/dqm_ref_model.sv
-@@ -44,6 +44,11 @@
+@@ -44,6 +44,12 @@
      int   watch_id;
      int   watch_latency;
  
-+    // FLITS: cycles of the flits since the last port reset, and the last
-+    // cycle of the access in which the last clear landed
++    // FLITS: cycles of the flits since the last port reset, and the span
++    // of the access in which the last clear landed
 +    int   flit_cycle [$];
++    int   clear_first;
 +    int   clear_last;
 +
      function new();
        lost           = 0;
        dropped        = 0;
-@@ -53,6 +58,7 @@
+@@ -53,6 +59,8 @@
        last_latency   = 0;
        watch_id       = 0;
        watch_latency  = -1;
++      clear_first    = -1;
 +      clear_last     = -1;
        foreach (captured[c]) begin
          captured[c]    = 0;
          delivered[c]   = 0;
-@@ -231,6 +237,53 @@
+@@ -231,6 +239,57 @@
      endfunction
  
      // ------------------------------------------------------------------------
@@ -105,7 +107,8 @@ diff -ruN released/tb/dqm_ref_model.sv src/tb/dqm_ref_model.sv
 +
 +    function void flits_reset();
 +      flit_cycle.delete();
-+      clear_last = -1;
++      clear_first = -1;
++      clear_last  = -1;
 +    endfunction
 +
 +    function bit flit_in(int cycle);
@@ -125,17 +128,20 @@ diff -ruN released/tb/dqm_ref_model.sv src/tb/dqm_ref_model.sv
 +    endfunction
 +
 +    // The bench sees only the span of the access, so a clear is placed
-+    // exactly when no flit falls after the first cycle of that span.
++    // exactly when no flit falls after the first cycle of that span. A flit
++    // of the access's last cycle can be logged after the access returns,
++    // so the span is checked again at every read of the count.
 +    function void flits_clear(int first, int last);
-+      clear_last = last;
-+      if (flits_read(first, last + 1) != 0)
-+        bench_error($sformatf("%0d flits were taken inside the FLITS clear of cycles %0d to %0d, so the count is not known",
-+                              flits_read(first, last + 1), first, last));
++      clear_first = first;
++      clear_last  = last;
 +      while (flit_cycle.size() > 0 && flit_cycle[0] <= first)
 +        void'(flit_cycle.pop_front());
 +    endfunction
 +
 +    function int flits_now();
++      if (flits_read(clear_first, clear_last + 1) != 0)
++        bench_error($sformatf("%0d flits were taken inside the FLITS clear of cycles %0d to %0d, so the count is not known",
++                              flits_read(clear_first, clear_last + 1), clear_first, clear_last));
 +      return flits_read(clear_last, 32'h7FFF_FFFF);
 +    endfunction
 +
@@ -236,7 +242,7 @@ diff -ruN released/tb/dqm_tb.sv src/tb/dqm_tb.sv
      expect_fast_read(REG_ID, ID_VALUE, "ID after a write");
      expect_fast_read(REG_STATUS, 32'h0, "STATUS after a write");
      idle_audit(1'b1);
-@@ -1917,6 +1973,27 @@
+@@ -1917,6 +1973,30 @@
      u_apb.expect_read(REG_LANE_ERR + 12'h4, 32'h0, "LANE_ERR 1 after clear");
      u_apb.expect_read(REG_LANE_ERR + 12'h18, lane_err_value(6), "LANE_ERR 6 after lane 1 clear");
  
@@ -250,10 +256,13 @@ diff -ruN released/tb/dqm_tb.sv src/tb/dqm_tb.sv
 +    clear_flits_in_traffic();
 +
 +    // The link layer takes no flit during this clear, so the count read
-+    // once idle is exactly the flits that it took after the clear.
++    // once idle is exactly the flits that it took after the clear. The
++    // pause lasts two cycles past the access, since a flit of its last
++    // cycle would follow a clear that landed earlier in it.
 +    link_pause = 1'b1;
 +    cycles(2);
 +    clear_flits(32'hFFFF_FFFF);
++    cycles(2);
 +    link_pause = 1'b0;
 +    wait_drain(3000);
 +    $display("registers: %0d flits taken after a clear in mid-traffic", model.flits_now());
@@ -264,7 +273,7 @@ diff -ruN released/tb/dqm_tb.sv src/tb/dqm_tb.sv
      // clk_port registers answer pslverr while the clk_port logic is in reset
      step();
      assert_port_reset();
-@@ -1927,6 +2004,7 @@
+@@ -1927,6 +2007,7 @@
      expect_fast_read(REG_SCRATCH, 32'h1234_5678, "SCRATCH in port reset");
      u_apb.expect_error(1'b0, REG_LANE_INIT, "LANE_INIT in port reset");
      u_apb.expect_error(1'b0, REG_FLITS, "FLITS in port reset");

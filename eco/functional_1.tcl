@@ -129,6 +129,14 @@ source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+
+# The incremental global route must start before the first new net exists:
+# a net made earlier gets no route guide, and the detailed router then
+# reaches only part of its pins without a marker (23 of the 109 nets on the
+# first run on release 1.1's top).
+remove_fillers
+global_route -start_incremental
+
 set block [ord::get_db_block]
 set cells_before [cell_masters $block]
 set pins_before  [net_pins $block]
@@ -211,8 +219,6 @@ report_changes "functional 1" $cells_before $block
 # ============================================================================
 # The new cells go into the gaps beside their loads. Every released cell is
 # locked while they are legalized, so none moves.
-remove_fillers
-global_route -start_incremental
 place_changed_cells $block $cells_before
 
 # ============================================================================

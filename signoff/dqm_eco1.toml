@@ -32,11 +32,11 @@ sdc  = ["build/eco1/src/constraints/dqm_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Released layout kept
 # ----------------------------------------------------------------------------
-# The fill cells give way to the new cells, which take their sites.
+# The new cells take sites of the fill, which the check does not compare,
+# so nothing is excepted.
 [frozen]
 start  = "$release_top"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
 reason = "functional ECO 1 adds gates beside the FLITS count and the APB read register on the released routed top; no released cell moves and the clock tree gains no sink"
 
 # ----------------------------------------------------------------------------
