@@ -155,61 +155,100 @@ checks_selftest:
 # Sign-off of every level
 # ============================================================================
 # Rebuilds both levels to GDS, runs the sign-off command on each, then the
-# project's own checks on what was built. Every step runs even when an
-# earlier one failed, except a step that needs a build which failed, and the
-# target fails at the end with the list. Each step's log is kept in
-# SIGNOFF_CHECKS.
+# project's own checks on what was built. Steps run side by side, up to
+# SIGNOFF_PARALLEL at once, in the order of SIGNOFF_STEPS as far as their
+# inputs allow, so that the top's flow starts as soon as the lane's views
+# exist. A step waits for the steps under SIGNOFF_NEEDS and SIGNOFF_AFTER,
+# and is skipped only when one under SIGNOFF_NEEDS failed. The target fails
+# at the end with the list. Each step's log is kept in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS      ?= build/checks/signoff
+SIGNOFF_STATUS       = $(SIGNOFF_CHECKS)/status
+SIGNOFF_PARALLEL    ?= 3
+SIGNOFF_JOBS        ?= 4
 TOP_FINAL_TARGET    ?= top_final
 
-# step:builds it needs, comma separated
-SIGNOFF_STEPS := \
-  lane_final: \
-  lane_abstract:lane_final \
-  top_final:lane_abstract \
-  signoff_lane:lane_final \
-  signoff_top:top_final \
-  views:lane_abstract,top_final \
-  flat_timing:lane_final,top_final \
-  parasitics_top:top_final \
-  handoff:lane_final,top_final \
-  clock_skew_top:lane_final,top_final \
-  insertion_lane:lane_final \
-  vt_share:lane_final,top_final \
-  floorplan_lane:lane_final \
-  floorplan_top:top_final \
-  scan_shift:lane_final,top_final \
-  xprop: \
-  eco_synth:lane_abstract \
-  eco_layout:top_final \
-  signoff_eco1:signoff_lane,eco_synth,eco_layout \
-  flat_timing_eco1:lane_final,eco_layout \
-  clock_skew_eco1:lane_final,eco_layout \
-  handoff_eco1:lane_final,eco_layout \
-  vt_share_eco1:lane_final,eco_layout \
-  scan_shift_eco1:lane_final,eco_layout \
-  xprop_eco1:
+# Steps, the critical path first
+SIGNOFF_STEPS := lane_final lane_abstract top_final eco_synth eco_layout \
+                 signoff_lane signoff_top signoff_eco1 \
+                 views flat_timing parasitics_top handoff clock_skew_top insertion_lane \
+                 vt_share floorplan_lane floorplan_top scan_shift xprop \
+                 flat_timing_eco1 clock_skew_eco1 handoff_eco1 vt_share_eco1 scan_shift_eco1 xprop_eco1
+
+# Builds that a step reads
+SIGNOFF_NEEDS_lane_abstract    := lane_final
+SIGNOFF_NEEDS_top_final        := lane_abstract
+SIGNOFF_NEEDS_eco_synth        := lane_abstract
+SIGNOFF_NEEDS_eco_layout       := top_final
+SIGNOFF_NEEDS_signoff_lane     := lane_final
+SIGNOFF_NEEDS_signoff_top      := top_final
+SIGNOFF_NEEDS_signoff_eco1     := signoff_lane eco_synth eco_layout
+SIGNOFF_NEEDS_views            := lane_abstract top_final
+SIGNOFF_NEEDS_flat_timing      := lane_final top_final
+SIGNOFF_NEEDS_parasitics_top   := top_final
+SIGNOFF_NEEDS_handoff          := lane_final top_final
+SIGNOFF_NEEDS_clock_skew_top   := lane_final top_final
+SIGNOFF_NEEDS_insertion_lane   := lane_final
+SIGNOFF_NEEDS_vt_share         := lane_final top_final
+SIGNOFF_NEEDS_floorplan_lane   := lane_final
+SIGNOFF_NEEDS_floorplan_top    := top_final
+SIGNOFF_NEEDS_scan_shift       := lane_final top_final
+SIGNOFF_NEEDS_flat_timing_eco1 := lane_final eco_layout
+SIGNOFF_NEEDS_clock_skew_eco1  := lane_final eco_layout
+SIGNOFF_NEEDS_handoff_eco1     := lane_final eco_layout
+SIGNOFF_NEEDS_vt_share_eco1    := lane_final eco_layout
+SIGNOFF_NEEDS_scan_shift_eco1  := lane_final eco_layout
+
+# Steps whose files a step reads, whatever their verdict. The top's levels
+# check reads the lane's report, the views and the flat scripts read both
+# runs' extraction, and eco_source rewrites the ECO's sources, so nothing
+# else of the ECO runs beside eco_synth or eco_layout.
+SIGNOFF_AFTER_signoff_top      := signoff_lane
+SIGNOFF_AFTER_eco_layout       := eco_synth
+SIGNOFF_AFTER_views            := signoff_lane signoff_top
+SIGNOFF_AFTER_flat_timing      := signoff_lane signoff_top
+SIGNOFF_AFTER_parasitics_top   := signoff_top
+SIGNOFF_AFTER_handoff          := signoff_lane signoff_top
+SIGNOFF_AFTER_clock_skew_top   := signoff_lane signoff_top
+SIGNOFF_AFTER_insertion_lane   := signoff_lane
+SIGNOFF_AFTER_flat_timing_eco1 := signoff_lane signoff_eco1
+SIGNOFF_AFTER_clock_skew_eco1  := signoff_lane signoff_eco1
+SIGNOFF_AFTER_handoff_eco1     := signoff_lane signoff_eco1
+SIGNOFF_AFTER_vt_share_eco1    := eco_layout
+SIGNOFF_AFTER_scan_shift_eco1  := eco_layout
+SIGNOFF_AFTER_xprop_eco1       := eco_layout
 
 signoff:
-	@mkdir -p $(SIGNOFF_CHECKS)
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS))
 	@failed=""; \
-	for entry in $(SIGNOFF_STEPS); do \
-	  step=$${entry%%:*}; needs=$${entry#*:}; missing=""; \
-	  for need in $${needs//,/ }; do \
-	    case " $$failed " in *" $$need "*) missing="$$missing $$need";; esac; \
-	  done; \
-	  if [ -n "$$missing" ]; then \
-	    echo "SKIP  $$step, needs$$missing"; failed="$$failed $$step"; continue; \
-	  fi; \
-	  echo "RUN   $$step"; \
-	  if $(MAKE) --no-print-directory signoff_step_$$step > $(SIGNOFF_CHECKS)/$$step.log 2>&1; then \
-	    echo "PASS  $$step"; \
-	  else \
-	    echo "FAIL  $$step, see $(SIGNOFF_CHECKS)/$$step.log"; failed="$$failed $$step"; \
-	  fi; \
+	for step in $(SIGNOFF_STEPS); do \
+	  grep -qx PASS $(SIGNOFF_STATUS)/$$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every step"
+
+# A step's status file holds PASS, FAIL or SKIP. Its recipe never fails, so
+# that make goes on with the other steps. Each step runs its own make
+# without the job server, so that no flow stage runs beside another.
+define signoff_step_rule
+$(SIGNOFF_STATUS)/$(1): $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_NEEDS_$(1)) $(SIGNOFF_AFTER_$(1)))
+	@missing=""; \
+	for need in $(SIGNOFF_NEEDS_$(1)); do \
+	  grep -qx PASS $(SIGNOFF_STATUS)/$$$$need || missing="$$$$missing $$$$need"; \
+	done; \
+	if [ -n "$$$$missing" ]; then \
+	  echo SKIP > $$@; echo "SKIP  $(1), needs$$$$missing"; \
+	else \
+	  echo "RUN   $(1) $$$$(date +%H:%M)"; \
+	  if $$(MAKE) -j1 --no-print-directory signoff_step_$(1) > $(SIGNOFF_CHECKS)/$(1).log 2>&1; then \
+	    echo PASS > $$@; echo "PASS  $(1) $$$$(date +%H:%M)"; \
+	  else \
+	    echo FAIL > $$@; echo "FAIL  $(1) $$$$(date +%H:%M), see $(SIGNOFF_CHECKS)/$(1).log"; \
+	  fi; \
+	fi
+endef
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step_rule,$(step))))
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -230,11 +269,11 @@ signoff_step_top_final:
 SIGNOFF_VERDICT = python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')"
 
 signoff_step_signoff_lane:
-	signoff run signoff/dqm_lane.toml -j $(NUM_CORES) --out $(SIGNOFF_LANE_OUT)
+	signoff run signoff/dqm_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LANE_OUT)
 	$(SIGNOFF_VERDICT) $(SIGNOFF_LANE_OUT)/report.json
 
 signoff_step_signoff_top:
-	signoff run signoff/dqm.toml -j $(NUM_CORES) --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/dqm.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_TOP_OUT)
 	$(SIGNOFF_VERDICT) $(SIGNOFF_TOP_OUT)/report.json
 
 # ----------------------------------------------------------------------------
@@ -306,7 +345,7 @@ signoff_step_eco_layout:
 	$(MAKE) --no-print-directory eco_layout
 
 signoff_step_signoff_eco1:
-	signoff run signoff/dqm_eco1.toml -j $(NUM_CORES) --out $(SIGNOFF_ECO1_OUT)
+	signoff run signoff/dqm_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO1_OUT)
 	$(SIGNOFF_VERDICT) $(SIGNOFF_ECO1_OUT)/report.json
 
 signoff_step_flat_timing_eco1:
