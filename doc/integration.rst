@@ -14,8 +14,8 @@ interface specification, and its floorplan and clocking in the
 specification. These notes give what chip integration needs to place, time,
 power and test the block.
 
-The hand-off is release 1.1 (section 10). Its lane is signed off, and the top had passed every sign-off check that had ended when these notes were written, with DRC, levels and record still running, so the top is not yet signed off. Every figure
-below names the run that made it. The lane's figures come from its sign-off
+The hand-off is release 1.1 (section 10), and both of its levels are
+signed off. Every figure below names the run that made it. The lane's figures come from its sign-off
 run dqm_lane.signoff_4 (SIGNOFF PASS), which release 1.1 repeated to the
 last digit, unless another run is named. The top's figures in sections 2
 to 9 come from its sign-off run dqm.signoff_7, of route 8 with the last ECO
@@ -598,7 +598,8 @@ into an input) and fails unless that read fails on both.
 
 The views of the hand-off are those of release 1.1, built by ``make
 signoff`` on a clean checkout of commit 7d80958 from its own sign-off runs
-(signoff.dqm_lane and signoff.dqm). That step had not run when these notes were written, so the views were last built and read back in release 1.0 (10 of 10 items at each level, the damaged lane view failing).
+(signoff.dqm_lane and signoff.dqm). They read back with 10 of 10 items at
+each level, and the damaged lane view failed 4 of its 10.
 
 10. Release and open items
 ==========================
@@ -612,16 +613,28 @@ Item                   Result
 =====================  ========================================================================
 Lane                   SIGNOFF PASS, 28 checks (signoff.dqm_lane), and with the release
                        bars (dqm_lane.release_1_1)
-Top                    Every check that had ended passed in signoff.dqm and in
-                       dqm.release_1_1; drc, levels and record still running
-Own scripts            All pass on dqm.release_1_1's extraction
-                       (``build/checks/release_1_1``)
+Top                    SIGNOFF PASS, 30 checks (signoff.dqm), and with the release bars
+                       (dqm.release_1_1)
+Own scripts            All pass, in the same ``make signoff``
+Views                  Built and read back, 10 of 10 items at each level
 =====================  ========================================================================
 
-The clk_port figures over the lanes and the top are 415.4 ps of insertion with 52.4 ps of skew at SS and 282.6 ps with 53.2 ps at FF over 31,587 sinks, with no clock tree pin over 93.0 ps at SS (own script on dqm.release_1_1's extraction). The
-rx_fclk insertion from the top's pins and the TX window at its pins are
-given per lane in the run record's per-lane report.
+The top's worst setup slack is 0.0 ps in functional mode, where the scan
+lockup latches borrow, and its worst register-to-register setup slack in
+flat timing is +27.1 ps at SS. Its hold slack is +8.1 ps at SS and +10.1 ps
+at FF in functional mode, and +27.0 and +10.1 ps in shift mode. The worst
+signal slew is 263.6 ps at SS, the static IR drop 1.09% on the workload's
+137.1 mW, and the cell area 5,541.0 um2 of the top's own cells
+(signoff.dqm). The clk_port figures over the lanes and the top are 415.4
+ps of insertion with 52.4 ps of skew at SS and 282.6 ps with 53.2 ps at FF
+over 31,587 sinks, with no clock tree pin over 93.0 ps at SS (own script).
+The rx_fclk insertion from the top's pins and the TX window at its pins
+are given per lane in the run record's per-lane report.
 
 ``signoff/pending`` lists what is open, and is empty for release 1.1.
 Functional ECO 1 is made on release 1.1's routed top (section 11 of the
-specification) and is not part of this hand-off.
+specification, run record "functional ECO 1") and is not part of this
+hand-off. Its run of commit 0e2b155 on release 1.1's databases is SIGNOFF
+PASS (dqm_eco1.signoff_1), with 50 cells added and none of the released
+ones moved, and it will be handed off as release 1.2 once one ``make
+signoff`` from a clean checkout has built and judged both.

@@ -1288,8 +1288,11 @@ The new cells are legalized into the gaps of the fill with every released
 cell locked, and the released cells and nets are held with dont_touch while
 the new nets are repaired, so no released cell moves or changes its size.
 The new paths must meet the flow's margins on placement estimates (15 ps of
-setup, 10 ps of hold), or the stage stops. Only the nets whose pins changed
-lose their wires, and they are routed over the kept ones. The ECO's targets
+setup, 10 ps of hold), or the stage stops. The incremental global route
+starts before the first new net is made, because a net made earlier gets no
+route guide and is routed in part only. Only the nets whose pins changed
+lose their wires, and they are routed over the kept ones. The routed
+database must then pass the open check of the top's flow. The ECO's targets
 follow from the change and are given in the following table. They stand as
 goals in its sign-off configuration.
 

@@ -90,8 +90,9 @@ Idle clear                   FLITS reads 0 after a write of 0
 Clear meeting a flit         A flit is taken in every cycle of the clear's access, and
                              the read that follows returns n - 1 for setup phases n
                              clk_port cycles apart
-Clear in mid-traffic         The link layer takes no flit during the clear, and FLITS
-                             read once idle equals the flits that it took afterwards
+Clear in mid-traffic         The link layer takes no flit during the clear and for two
+                             cycles after it, and FLITS read once idle equals the
+                             flits that it took afterwards
 Clear in port reset          The write ends with pslverr = 1. The reset clears the
                              count itself, so FLITS reads 0 after the release.
 New ID                       ID reads 0x44514D02, also among the idle register values
@@ -152,13 +153,12 @@ which write the GDS and the reports. Sign-off judges the result with
 ``signoff/dqm_eco1.toml``, whose ``[frozen]`` table starts from the released
 database and whose goals are the targets of the specification, section
 11.4. ``make signoff`` runs both targets, that configuration and the own
-scripts on the ECO's database after the released top's steps.
+scripts on the ECO's database once the released top is routed.
 
-The script has been run up to its global route on the routed top of run
-top clock 2 (sign-off run dqm.signoff_8), which is not a release. It added
-the 46 gates and three BUFx6f on the clear's net of 33 loads (the
-NAND3 was sized up), moved no released cell (0.8 um of displacement in
-all, over the new cells alone), and left 108 nets to route. The new paths
-read +404.9 ps of setup and +52.1 ps of hold on placement estimates. Its
-detailed route, the final steps and sign-off have not been run yet; they
-run on the released top once release 1.1 exists.
+The script has run twice on release 1.1's routed top (run record
+"functional ECO 1"). On the first run the new nets had been made before
+the incremental global route started, so 23 of them had no route guide
+and were left open with no marker from the router. The global route now
+starts before the first new net, and the routed database must pass the
+open check of the top's flow (``flow/dqm/check_opens.tcl``) before the
+final steps run.

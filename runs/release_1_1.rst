@@ -14,7 +14,8 @@ views, and the lane from its RTL with the sources of release 1.0. Beside
 the top's flow, the lane was also judged with the release bars (run
 dqm_lane.release_1_1, ``-j 3``), and once the top's flow had ended, the
 top too (run dqm.release_1_1, ``-j 4``, reading the lane report of
-dqm_lane.release_1_1).
+dqm_lane.release_1_1). The end of the machine's session stopped that run
+in its DRC check, and it ran again in full from 02:54 to 04:15.
 
 The make steps of release 1.1 ran in the following order and times.
 
@@ -25,16 +26,32 @@ lane_final          21:00      55 min      pass
 lane_abstract       21:01      1 min       pass
 top_final           00:52      3 h 51 min  pass
 signoff_lane        01:11      19 min      pass, SIGNOFF PASS (28 checks)
-signoff_top         --         --          still running at the time of writing
+signoff_top         01:52      41 min      pass, SIGNOFF PASS (30 checks)
+views               02:21      13 min      pass
+flat_timing to      02:54      33 min      pass, each of the ten steps
+xprop
+eco_synth           02:09      1 min       pass
+eco_layout          02:49      40 min      pass, with 23 nets left open (see below)
+signoff_eco1        03:37      48 min      fail, SIGNOFF FAIL
+flat_timing_eco1    04:05      28 min      fail on the open nets, the rest pass
+to xprop_eco1
 ==================  =========  ==========  ===========================================
 
 The run started at 20:05. The top's flow took 40 minutes longer than
 run top lockup 1's 3 h 11 min, because the second build (section 2) ran
-beside it until 23:02. The steps after signoff_top (the views, the own scripts and
-functional ECO 1's steps) were still to run when this record was written.
-The own scripts were therefore also run by hand on the extraction of
-dqm.release_1_1 (``build/checks/release_1_1``), which judges the same
-layout, and their figures are given here.
+beside it until 23:02. The machine's session ended at about 02:00, while
+the views step ran, and every process ended with it. The remaining steps
+were taken up at 02:08 in the same tree with ``make signoff NUM_CORES=8
+SIGNOFF_STEPS=...``, in two invocations side by side: the views and the
+released top's own scripts in one, functional ECO 1's steps in the other.
+The steps that had ended were not run again.
+
+Every step of the released design passed. Functional ECO 1's steps, which
+ran here on a routed top for the first time, failed: its route left 23 of
+its 109 nets open with no marker, and its patched bench read one flit too
+many at seeds 2 and 3. Both causes and their fixes are in the run record
+"functional ECO 1". They lie in the ECO's files only, so the released
+design and its sign-off stand.
 
 2. Reproduction
 ===============
@@ -64,8 +81,9 @@ recorded.
   (``make picture_top_routed``) is the committed file byte for byte.
 * The lane's sign-off runs give release 1.0's figures to the last digit,
   and their record check (within 2% of ``runs/signoff.csv``) passed.
-* The own scripts on dqm.release_1_1's extraction give run top lockup 1's
-  figures on every line that its record holds: flat hold +9.1 / +6.4 ps
+* The own scripts give run top lockup 1's figures on every line that its
+  record holds, both in ``make signoff`` on signoff.dqm's extraction and
+  when run by hand on dqm.release_1_1's: flat hold +9.1 / +6.4 ps
   in func and +32.3 / +8.4 ps in shift at SS / FF, register-to-register
   setup +27.1 ps at SS from the same path, clk_port insertion 415.4 /
   282.6 ps with 52.4 / 53.2 ps of skew over 31,587 sinks, the worst tree
@@ -82,9 +100,18 @@ The thread count therefore does not move this layout, so this build
 cannot show the margin that a move would test. Its router was stopped by
 the kernel for lack of memory at 23:02, in its third pass, while the
 release's ECO stage routed the whole top beside it (the two routers held
-about 23 and 25 GB of the machine's 47 GB). It resumes from its
-global route once the release's own steps have ended, and had not ended
-when this record was written.
+about 23 and 25 GB of the machine's 47 GB).
+
+The second build was therefore taken up again from its global route so
+that its layout moves. Its detailed route and every later stage run at
+NUM_CORES 6 with ``-or_seed 11 -or_k 1``, which shuffles the order in
+which each router worker takes its nets. The release's ``-or_seed 7``
+shuffles nothing on its own, since ``-or_k`` is 0 by default: a first
+try with ``-or_seed 11`` alone gave the release's 23,090 markers again.
+With the shuffle the passes went 23,105 and 4,507, against the release's
+23,090 and 4,109. The second build then stands for a rebuild that moves
+the layout a little from the detailed route on, as another machine can.
+It had not ended when this record was written.
 
 3. Figures
 ==========
@@ -101,14 +128,16 @@ Lane verdict                           PASS, 27 checks        PASS, the same    
                                                                                      with the release bars)
 Lane setup SS, hold FF                 +15.6 ps, +4.4 ps      the same               +15.6 ps, +4.4 ps
 Lane cell area, power                  3,060.2 um2, 4.88 mW   the same               3,060.2 um2, 4.88 mW
-Top verdict                            OPEN (rtl)             FAIL (electrical),     see section 5
-                                                              rtl open
-Worst slew at SS                       316.2 ps               358.3 ps, 9 pins over  electrical passes
-Top setup func SS                      0.0 ps                 --                     slack passes
-Top hold func SS, func FF, shift FF    +8.2, +10.1, +10.2 ps  --                     slack passes
-Top cell area, wire                    5,297.9 um2,           5,307.6 um2,           --
-                                       800,104 um             798,740 um
-Top power, IR drop                     135.68 mW, 1.099%      135.82 mW, --          power, ir pass
+Top verdict                            OPEN (rtl)             FAIL (electrical),     PASS, 30 checks
+                                                              rtl open               (signoff.dqm;
+                                                                                     dqm.release_1_1
+                                                                                     with the release bars)
+Worst slew at SS                       316.2 ps               358.3 ps, 9 pins over  263.6 ps, 0 pins over
+Top setup func SS                      0.0 ps                 --                     0.0 ps
+Top hold func SS, func FF, shift FF    +8.2, +10.1, +10.2 ps  --                     +8.1, +10.1, +10.1 ps
+Top cell area, wire                    5,297.9 um2,           5,307.6 um2,           5,541.0 um2,
+                                       800,104 um             798,740 um             790,454 um
+Top power, IR drop                     135.68 mW, 1.099%      135.82 mW, --          137.08 mW, 1.093%
 Detailed route, first pass             25,132 markers         25,436 markers         23,090 markers
 clk_port insertion and skew, SS        437.6 ps, 99.0 ps      450.7 ps, 113.7 ps     415.4 ps, 52.4 ps
 clk_port insertion and skew, FF        301.2 ps, 89.0 ps      --, 119.6 ps           282.6 ps, 53.2 ps
@@ -147,15 +176,8 @@ Lane    Capture SS  Capture FF  rx_fclk SS  rx_fclk FF  TX SS             TX FF
 5. Open
 =======
 
-* The top's sign-off runs signoff.dqm and dqm.release_1_1 had passed
-  every check that had ended (lock, size, placement, design, structure,
-  equiv, lvs, grid, power, crossings, parasitics, electrical, slack,
-  corners, rtl, coverage, macros, ir, clocks, constrained, exceptions,
-  sdc, routing, bench, gatesim, and mutants in signoff.dqm), while drc,
-  levels and record were still running, so the top's verdict and its
-  cell area, wire, power and IR figures are not in this record.
-* The views, the own-script steps and functional ECO 1's steps of ``make
-  signoff`` had not run.
-* The second build at NUM_CORES 4 had not ended. It repeats the release
-  byte for byte as far as it ran, so it does not show the closure margin
-  against a layout that moves.
+* The second build of section 2, whose detailed route takes the nets in a
+  shuffled order so that the layout moves, had not ended when this record
+  was written.
+* Functional ECO 1's steps failed in this ``make signoff``. Its record
+  gives the causes and the run of the fixed commit.

@@ -42,7 +42,9 @@ top names 1         dqm       placement    --        --         --           -- 
 top clock 2         dqm       sign-off     -263.1    -263       +1.9 (FF)    0         0       5,624
 top lockup 1        dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,541
 release 1.1         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
-release 1.1         dqm       sign-off     0.0       0          --           0         --      --
+release 1.1         dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,541
+ECO 1, first        dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,546
+ECO 1, second       dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,546
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -97,6 +99,12 @@ route 4's.
 Top names 1 is the top with its register arrays renamed, taken only to
 global placement for the rtl check. Its area is the placer's standard-cell
 area at the start of global placement, and its timing was not read.
+
+ECO 1, first and ECO 1, second are functional ECO 1 on release 1.1's
+routed top. The first failed sign-off (routing, lvs and parasitics on 23
+open nets, gatesim on a race of the patched bench, frozen on an unused
+exception and record for want of rows), although its router ended with no
+marker. The second gave SIGNOFF PASS.
 
 The records are:
 
@@ -162,5 +170,10 @@ The records are:
   scripts.
 * release 1.1: "Run record: release 1.1", ``make signoff`` on a clean
   clone of commit 7d80958 on a new machine, its comparison with run top
-  lockup 1, the second build at NUM_CORES 4, its sign-off runs with and
-  without the release bars, and the per-lane report.
+  lockup 1, the second builds at NUM_CORES 4 and with a shuffled route,
+  its sign-off runs with and without the release bars, and the per-lane
+  report.
+* ECO 1, first and ECO 1, second: "Run record: functional ECO 1", the
+  ECO's netlist change on release 1.1's routed top, the open nets and the
+  bench's race of the first run, and the second run with sign-off run
+  dqm_eco1.signoff_1.

@@ -17,6 +17,24 @@ dqm,setup_slack_ns,0
 dqm,synth_cells,30480
 dqm,timed_endpoints,19965
 dqm,wire_length_um,790454
+dqm_eco1,bench_full_flit_pct,100
+dqm_eco1,bench_uncontended_latency_cycles,12
+dqm_eco1,bench_workload_end_ns,2747.2
+dqm_eco1,bench_workload_start_ns,525.2
+dqm_eco1,cell_area_um2,5546.23
+dqm_eco1,core_area_um2,82761.5
+dqm_eco1,die_area_um2,84176.7
+dqm_eco1,excepted_endpoints,5810
+dqm_eco1,exceptions,27
+dqm_eco1,hold_slack_ns,0.008137
+dqm_eco1,max_delays_ns,1.111
+dqm_eco1,multicycles,-1
+dqm_eco1,period_ns,1.111
+dqm_eco1,power_mw,137.077
+dqm_eco1,setup_slack_ns,0
+dqm_eco1,synth_cells,30559
+dqm_eco1,timed_endpoints,19965
+dqm_eco1,wire_length_um,790813
 dqm_lane,bench_full_flit_pct,100
 dqm_lane,bench_uncontended_latency_cycles,12
 dqm_lane,bench_workload_end_ns,2747.2

@@ -23,16 +23,16 @@ registers on the west edge (purple). The routed lane alone is shown in
 
 ## Status
 
-Release 1.1 (run record "release 1.1", commit 7d80958) is the hand-off.
-It is one `make signoff NUM_CORES=8` on a clean clone with an empty
-`build/`, on a newly installed machine of the same kind. Its lane is SIGNOFF PASS (signoff.dqm_lane, 28 checks) and passes with
-the release bars too (dqm_lane.release_1_1). The top's two sign-off runs
-(signoff.dqm, and dqm.release_1_1 with the release bars) had passed every
-check that had ended when this commit was written, setup and hold at every
-corner and mode, electrical, routing, LVS, IR drop, crossings, rtl and
-equiv among them, while DRC, levels and record were still running. The
-top is therefore not yet signed off. Every own script passed on
-dqm.release_1_1's extraction (`build/checks/release_1_1`).
+Release 1.1 (run record "release 1.1", commit 7d80958) is the hand-off, and
+both levels are signed off. It is one `make signoff NUM_CORES=8` on a
+clean clone with an empty `build/`, on a newly installed machine of the
+same kind. The lane is SIGNOFF PASS (signoff.dqm_lane, 28 checks) and the
+top is SIGNOFF PASS (signoff.dqm, 30 checks). Both pass with the release
+bars too (dqm_lane.release_1_1 and dqm.release_1_1). Every own script of
+the released design and the hand-off views passed in the same `make
+signoff`, while functional ECO 1's steps failed (below). The machine's
+session ended while its views step ran, and the remaining steps were
+taken up in the same tree without running the ended ones again.
 
 Release 1.1 carries the changes that followed the rebuild of release 1.0
 on another machine, which had failed the top's electrical check (a clock
@@ -50,10 +50,32 @@ row (run record "top lockup latches and reset placement").
 The release repeats run "top lockup 1", the build of the same flow inputs
 on the previous machine: every router pass gave the same marker count,
 every clock report of the flow the same insertion and skew, and the
-layout picture is the same file. The own scripts give its figures to the digit. A second build at NUM_CORES 4
-was byte for byte the release's through global route and had not ended
-(run record "release 1.1", section 2), so the margin against a layout
-that moves is shown only by the margins themselves.
+layout picture is the same file. The own scripts give its figures to the
+digit. The thread count does not move the layout: a second build at
+NUM_CORES 4 was byte for byte the release's through global route. A
+second build whose detailed route takes the nets in a shuffled order, so
+that the layout moves, had not ended (run record "release 1.1", section
+2), so the margin against a layout that moves is shown only by the
+margins themselves so far.
+
+Functional ECO 1 (interface revision 2, run record "functional ECO 1")
+is made on release 1.1's routed top. Its first run, in release 1.1's
+`make signoff`, left 23 new nets open and showed a race in the patched
+bench. Both are fixed in commit 0e2b155, whose run on release 1.1's
+databases is SIGNOFF PASS (dqm_eco1.signoff_1, 30 checks), with every own
+script passing on its extraction. It is not released yet: release 1.2
+waits for one `make signoff` from a clean clone that builds both.
+
+The ECO's figures beside the release's are given in the following table.
+
+| Item | Release 1.1 (7d80958) | Functional ECO 1 (0e2b155) |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 30 checks (signoff.dqm) | SIGNOFF PASS, 30 checks (dqm_eco1.signoff_1) |
+| Cells added, moved, resized, nets rerouted | -- | 50, 0, 0, 118 (targets 54, 0, 0, 120) |
+| Setup func SS, hold func SS and FF | 0.0 ps, +8.1 ps, +10.1 ps | 0.0 ps, +8.1 ps, +10.1 ps |
+| clk_port insertion and skew, SS and FF | 415.4 / 52.4 ps, 282.6 / 53.2 ps | the same |
+| IR drop, power | 1.09%, 137.08 mW | 1.09%, 137.08 mW |
+| Top cell area | 5,541.0 um2 | 5,546.2 um2 |
 
 The table below gives release 1.1's figures. Lane figures are from its
 sign-off run signoff.dqm_lane and top figures from signoff.dqm (signoff
@@ -80,18 +102,18 @@ figures equal those of release 1.0 to the last digit.
 | clk_port tree slew | 150 ps at SS, TT and FF | 93.0 ps at SS, 85.0 ps at TT, 82.1 ps at FF at worst, no pin of 45,139 over | own script |
 | rx_fclk insertion from the top pins | at most 150 ps | 137.0 to 137.4 ps at SS, 89.4 to 89.8 ps at FF in all eight lanes; capture skew 10.3 to 11.0 ps | own script |
 | Top setup slack, SS | 0 | 0.0 ps func (the lockup latches borrow), worst register-to-register +27.1 ps; sign-off slack check passes at every corner | signoff.dqm, own script |
-| Top hold slack | 0 | sign-off slack check passes at every corner and mode; flat +9.1 ps func at SS, +6.4 ps at FF | signoff.dqm |
+| Top hold slack | 0 | func +8.1 ps at SS and +10.1 ps at FF, shift +27.0 ps and +10.1 ps; flat +9.1 ps func at SS, +6.4 ps at FF | signoff.dqm, own script |
 | TX window at the top's pins | within 70 ps of the falling edge | -28.4 to -18.8 ps at SS, -18.7 to -13.1 ps at FF (flat, all eight lanes) | own script |
 | Flat timing over lanes and top | 0 in every mode | setup met in both modes, worst register-to-register +27.1 ps at SS (`u_queue_mgr.sel_hdr[7]` to `u_lane7/u_line_asm.hdr_beat[53]`) and +421.5 ps at FF; hold +9.1 and +6.4 ps func, +32.3 and +8.4 ps shift at SS and FF | own script |
 | Top clock pin slew at TT | 60 ps | clocks check passes | signoff.dqm |
-| Top slew and port buffers | Liberty's limits, a buffer at every switching port | electrical check passes (13 of 13 items) | signoff.dqm |
-| Top routing, DRC, LVS | clean | routing and LVS pass, DRC still running | signoff.dqm |
-| Top IR drop | 1.5% | ir check passes | signoff.dqm |
+| Top slew and port buffers | Liberty's limits, a buffer at every switching port | worst slew 263.6 ps at SS, 0 pins over; a buffer at every port | signoff.dqm |
+| Top routing, DRC, LVS | clean | pass, pass (175 of the 874 windows), pass | signoff.dqm |
+| Top IR drop | 1.5% | 1.09% (VSS) on the workload's power of 137.1 mW | signoff.dqm |
 | Crossings and structure at the top | every crossing listed | every item passes | signoff.dqm |
 | SLVT share | at most 32% | lane 11.2%, top 17.9% of 40,624 cells | own script |
 | Scan shift through every chain | every bit | lane 5,025 bits; top 8 chains of 5,700 or 5,701 bits each, 0 differ | own script, `make check_scan_shift` |
-| Hand-off views read back | pins and arcs equal the RTL ports | not yet run in release 1.1 (the step follows the top's sign-off) | `make views` in release 1.1 |
-| Sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, also with the release bars; top: every ended check passes, DRC, levels and record still running | signoff.dqm_lane, signoff.dqm, dqm_lane.release_1_1, dqm.release_1_1 |
+| Hand-off views read back | pins and arcs equal the RTL ports | 10 of 10 items at each level, the damaged lane view failing | `make views` in release 1.1 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with the release bars | signoff.dqm_lane, signoff.dqm, dqm_lane.release_1_1, dqm.release_1_1 |
 
 Open items with their figures stand in `signoff/pending`. Besides them, these
 weaknesses are known:
@@ -158,8 +180,10 @@ weaknesses are known:
   own extraction, and sign-off one corner at a time on its own.
 - The thread count does not move the top's layout (run record "release
   1.1", section 2), so a second build at another thread count repeats the
-  release and does not test the closure margins. No build so far has
-  moved the layout as the rebuild of release 1.0 on another machine did.
+  release and does not test the closure margins. The build that moves the
+  layout on purpose (its detailed route taking the nets in a shuffled
+  order) had not ended, so no build so far has shown the margins against
+  a layout that moved.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
   only in test mode with a tile clock running.
 
@@ -198,12 +222,15 @@ Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module
 | `make check_parasitics` | The worst setup paths of the routed top on the flow's and on sign-off's parasitics |
 | `make checks_selftest` | Each own measurement script run once on a bad input, which must fail |
 | `make check_scan_shift` | Scan shift simulation through every chain of both levels |
-| `make signoff` | Rebuilds both levels from a clean checkout to GDS, runs `signoff` at each level and every own script, and lists what failed (about five hours at NUM_CORES 8, outside CI) |
+| `make signoff` | Rebuilds both levels from a clean checkout to GDS, functional ECO 1 included, runs `signoff` at each level and on the ECO and every own script, and lists what failed. Up to SIGNOFF_PARALLEL (3) steps run side by side as their inputs allow, the sign-off runs at SIGNOFF_JOBS (4) cores (outside CI; about six hours at NUM_CORES 8, an estimate from the step times of release 1.1) |
 
 The test command is `make ci`.
 
-Every flow session runs at the thread count NUM_CORES, which the results
-depend on, so a build is repeated with the same NUM_CORES. The top's flow
+Every flow session runs at the thread count NUM_CORES, and a build is
+repeated with the same NUM_CORES. The top's databases at NUM_CORES 4 and 8
+were byte for byte equal through global route, and their detailed routes
+gave the same markers in the passes compared (run record "release 1.1",
+section 2). The top's flow
 walks objects by name or place, never by their database handles, whose
 order follows memory addresses. Release 1.0's tree stage did walk the
 clock gates by handle, and a rebuild of it on another machine came out
