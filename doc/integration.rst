@@ -635,6 +635,7 @@ are given per lane in the run record's per-lane report.
 Functional ECO 1 is made on release 1.1's routed top (section 11 of the
 specification, run record "functional ECO 1") and is not part of this
 hand-off. Its run of commit 0e2b155 on release 1.1's databases is SIGNOFF
-PASS (dqm_eco1.signoff_1), with 50 cells added and none of the released
+PASS (dqm_eco1.signoff_1, and dqm_eco1.release_1 with the release bars),
+with 50 cells added and none of the released
 ones moved, and it will be handed off as release 1.2 once one ``make
 signoff`` from a clean checkout has built and judged both.

@@ -5,11 +5,11 @@ Run record: functional ECO 1
 1. Runs
 =======
 
-Functional ECO 1 (revision 2 of the interface, the ECO's own document) was
-made twice on the routed top of release 1.1, the ``6_final.odb`` that
-sign-off runs signoff.dqm and dqm.release_1_1 judged. Both runs used the
-release's lane and its sign-off run signoff.dqm_lane, and the flow at
-NUM_CORES 8.
+Functional ECO 1 (revision 2 of the interface, interface specification,
+section 9.1) was made twice on the routed top of release 1.1, the
+``6_final.odb`` that sign-off runs signoff.dqm and dqm.release_1_1 judged.
+Both runs used the release's lane and its sign-off run signoff.dqm_lane,
+and the flow at NUM_CORES 8.
 
 =====================  ========  ======================================================
 Run                    Commit    What ran
@@ -166,6 +166,15 @@ Wire                                   790,454 um             790,813 um
 SLVT share of the top                  17.9%                  17.8%
 =====================================  =====================  =====================
 
+The ECO's configuration also passes with the release bars (run
+dqm_eco1.release_1, ``--release``, -j 8, on the rows that
+dqm_eco1.signoff_1 recorded):
+
+::
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS dqm_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 No slack of sign-off moved by more than 0.3 ps (the recovery check of
 the preset synchronizer, from +1,078.6 to +1,078.3 ps at SS), since no
 released cell moved and only the changed nets were routed. The new paths
@@ -174,8 +183,6 @@ are not among the worst paths of any mode.
 6. Not run
 ==========
 
-* ``signoff run --release`` on the ECO's configuration had not ended
-  when this record was written.
 * The fixes have not yet run in a ``make signoff`` from a clean clone,
   which would rebuild the released design and make the ECO on it in one
   run. Until then the second run stands on release 1.1's databases, made

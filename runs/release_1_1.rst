@@ -118,6 +118,12 @@ It had not ended when this record was written.
 
 The release's figures are compared in the following table with release
 1.0 as recorded and with the rebuild of release 1.0 on another machine.
+The top's setup slack of 0.0 ps is a scan lockup latch borrowing on a
+functional-mode path from a lane's ``scan_out``. The worst functional
+register-to-register paths of the flat timing script are
+``u_queue_mgr.sel_hdr[7]`` to ``u_lane7/u_line_asm.hdr_beat[53]`` at SS
+(+27.1 ps) and ``rst_n`` to ``u_apb_regs.lane_err_clear[7]`` at FF
+(+421.5 ps).
 
 =====================================  =====================  =====================  =====================
 Item                                   Release 1.0            Rebuild of 1.0         Release 1.1
@@ -145,6 +151,7 @@ Worst clock tree pin, SS               --                     358.3 ps          
 Flat hold func SS and FF               +9.2 ps, +6.4 ps       --, +2.0 ps            +9.1 ps, +6.4 ps
 Flat hold shift SS and FF              +36.0 ps, +8.4 ps      --                     +32.3 ps, +8.4 ps
 Register-to-register setup, SS         --                     --                     +27.1 ps
+Register-to-register setup, FF         --                     --                     +421.5 ps
 SLVT share, lane and top               11.2%, 16.2%           --                     11.2%, 17.9%
 Scan shift, 9 chains                   0 bits differ          0 bits differ          0 bits differ
 =====================================  =====================  =====================  =====================

@@ -62,9 +62,10 @@ Functional ECO 1 (interface revision 2, run record "functional ECO 1")
 is made on release 1.1's routed top. Its first run, in release 1.1's
 `make signoff`, left 23 new nets open and showed a race in the patched
 bench. Both are fixed in commit 0e2b155, whose run on release 1.1's
-databases is SIGNOFF PASS (dqm_eco1.signoff_1, 30 checks), with every own
-script passing on its extraction. It is not released yet: release 1.2
-waits for one `make signoff` from a clean clone that builds both.
+databases is SIGNOFF PASS (dqm_eco1.signoff_1, 30 checks), and also with
+the release bars (dqm_eco1.release_1), with every own script passing on
+its extraction. It is not released yet: release 1.2 waits for one `make
+signoff` from a clean clone that builds both.
 
 The ECO's figures beside the release's are given in the following table.
 
@@ -186,6 +187,12 @@ weaknesses are known:
   a layout that moved.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
   only in test mode with a tile clock running.
+- `make signoff` runs its steps side by side since commit c9cb9fc. That
+  runner was tried with every step replaced by a stub and one of them
+  failing, and has not yet made a full build; its time of about six hours
+  is an estimate.
+- Functional ECO 1 reroutes 118 nets against its goal of 120, so a route
+  that touches a few more nets would miss the goal.
 
 ## Layout of the repository
 
