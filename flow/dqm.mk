@@ -210,11 +210,14 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/route.sum
 
 # The route of the whole top that ends the ECO moves shift hold by some
 # picoseconds again. The last misses are repaired on the routed database,
-# and only their nets are routed, over the kept wires.
+# and only their nets are routed, over the kept wires. The stage writes its
+# database before the wide piece patch, so a failed stage removes it, or
+# the next make would go on from an unpatched top.
 TOP_ARGS_eco_last := $(TOP_ARGS_droute)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_last.sum
-	$(TOP_ORFS) TOP_DROUTE_ARGS='$(TOP_ARGS_eco_last)' RUN_LOG_NAME_STEM=5_5_eco_last run RUN_SCRIPT=flow/dqm/eco_last.tcl
+	$(TOP_ORFS) TOP_DROUTE_ARGS='$(TOP_ARGS_eco_last)' RUN_LOG_NAME_STEM=5_5_eco_last run RUN_SCRIPT=flow/dqm/eco_last.tcl \
+	  || { rm -f $@; exit 1; }
 
 # No net of the routed top may be left open (check_opens.tcl). A failed
 # check removes its report, so that the next make runs it again.

@@ -17,7 +17,11 @@
 # for its width (72 nm on M4 to M7 beside a wide wire) to every shape of
 # another net, supply wire, and cell pin or obstruction; route 8's centred
 # patch stood 64 nm from a neighbour (run dqm.signoff_5). Where no side has
-# room, the patch is not written and the script fails.
+# room, the piece is drawn out along its direction instead, to the length at
+# which the deck no longer measures its ends as a width. A rebuild whose
+# route moved left a piece of clktrunk_east_out on M6 with wires of other
+# nets on both sides (second build of release 1.1). Where neither patch has
+# room, nothing is written and the script fails.
 import sys
 
 import odb
@@ -125,6 +129,27 @@ def widened(layer, rect):
             (rect[0] - half, rect[1], rect[2] + minimum - half, rect[3])]
 
 
+def lengthened(layer, rect, dbu):
+    """The piece drawn out to the deck's reach: both ways, one way, the other."""
+    minimum = layer.getWidth()
+    reach = -(-RULES[layer.getName()] * dbu // (1000 * minimum)) * minimum
+    horizontal = layer.getDirection() == "HORIZONTAL"
+    start, end = (rect[0], rect[2]) if horizontal else (rect[1], rect[3])
+    grow = reach - (end - start)
+    before = (grow // 2 // minimum) * minimum
+    spans = [(start - before, start - before + reach), (start, start + reach), (end - reach, end)]
+    if horizontal:
+        return [(low, rect[1], high, rect[3]) for low, high in spans]
+    return [(rect[0], low, rect[2], high) for low, high in spans]
+
+
+def spacing_along(layer, patch, dbu):
+    """The LEF's spacing for the patch's width over its whole length."""
+    across = min(patch[2] - patch[0], patch[3] - patch[1])
+    along = max(patch[2] - patch[0], patch[3] - patch[1])
+    return max(layer.getSpacing(across, along), SPACING_NM * dbu // 1000)
+
+
 def spacing(layer, patch, dbu):
     """The LEF's spacing for the patch's width, or the deck's end spacing."""
     across = min(patch[2] - patch[0], patch[3] - patch[1])
@@ -198,6 +223,21 @@ def obstacles(block, layer_name, window, own_net):
     return found
 
 
+def first_clear(block, net, layer, where, change, candidates, gap_of):
+    """The first candidate patch that keeps its spacing to every other shape."""
+    for candidate in candidates:
+        gap = gap_of(candidate)
+        window = (candidate[0] - gap, candidate[1] - gap, candidate[2] + gap, candidate[3] + gap)
+        blocking = [item for item in obstacles(block, layer.getName(), window, net)
+                    if near(item[1], candidate, gap)]
+        if not blocking:
+            return candidate
+        dbu = block.getDbUnitsPerMicron()
+        print(f"wide_pieces: {where}: {change} to %s it would stand within {gap} nm of %s" % (
+            "(%.3f, %.3f)-(%.3f, %.3f)" % tuple(value / dbu for value in candidate), blocking[0][0]))
+    return None
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: openroad -python wide_pieces.py DATABASE")
@@ -213,20 +253,14 @@ def main():
     for net, layer, rect, across, along in found:
         where = "%s on %s at (%.3f, %.3f)-(%.3f, %.3f) um" % (
             net.getName(), layer.getName(), *[value / dbu for value in rect])
-        patch = None
-        for candidate in widened(layer, rect):
-            gap = spacing(layer, candidate, dbu)
-            window = (candidate[0] - gap, candidate[1] - gap, candidate[2] + gap, candidate[3] + gap)
-            blocking = [item for item in obstacles(block, layer.getName(), window, net)
-                        if near(item[1], candidate, gap)]
-            if not blocking:
-                patch = candidate
-                break
-            print(f"wide_pieces: {where}: widened to %s it would stand within {gap} nm of %s" % (
-                "(%.3f, %.3f)-(%.3f, %.3f)" % tuple(value / dbu for value in candidate), blocking[0][0]))
+        patch = first_clear(block, net, layer, where, "widened", widened(layer, rect),
+                            lambda candidate: spacing(layer, candidate, dbu))
+        if patch is None:
+            patch = first_clear(block, net, layer, where, "drawn out", lengthened(layer, rect, dbu),
+                                lambda candidate: spacing_along(layer, candidate, dbu))
         if patch is None:
             failed += 1
-            print(f"wide_pieces: FAIL {where}: no side leaves room for a wider piece")
+            print(f"wide_pieces: FAIL {where}: no room for a wider or a longer piece")
             continue
         centre_x = (rect[0] + rect[2]) // 2
         centre_y = (rect[1] + rect[3]) // 2
@@ -237,8 +271,12 @@ def main():
         encoder.addRect(patch[0] - centre_x, patch[1] - centre_y,
                         patch[2] - centre_x, patch[3] - centre_y)
         encoder.end()
-        print("wide_pieces: patched %s: %d nm across, %d nm long, now %d nm across" % (
-            where, across, along, across + layer.getWidth()))
+        if layer.getDirection() == "HORIZONTAL":
+            now_across, now_along = patch[3] - patch[1], patch[2] - patch[0]
+        else:
+            now_across, now_along = patch[2] - patch[0], patch[3] - patch[1]
+        print("wide_pieces: patched %s: %d nm across, %d nm long, now %d nm across, %d nm long" % (
+            where, across, along, now_across, max(along, now_along)))
         if (centre_x, centre_y) not in patch_points(net.getWire()):
             failed += 1
             print(f"wide_pieces: FAIL {where}: the patch is not in the wire after writing it")
