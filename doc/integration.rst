@@ -632,10 +632,20 @@ The rx_fclk insertion from the top's pins and the TX window at its pins
 are given per lane in the run record's per-lane report.
 
 ``signoff/pending`` lists what is open, and is empty for release 1.1.
+A second build of the same flow whose route moved the layout also passes
+sign-off, but reads 355.2 ps of slew at SS at the ``test_mode`` input of
+lane 3's clock mux, inside the lane, over Liberty's 320 ps (run record
+"release 1.1", section 2). The release reads 287.5 ps at the worst such
+pin. The lane's view gives its input pins no slew limit, and the lane's
+own wire adds to the slew that a parent delivers at its ``test_mode``
+pin (18.2 fF of pin load in the view), so only flat timing shows such a
+pin.
 Functional ECO 1 is made on release 1.1's routed top (section 11 of the
 specification, run record "functional ECO 1") and is not part of this
 hand-off. Its run of commit 0e2b155 on release 1.1's databases is SIGNOFF
 PASS (dqm_eco1.signoff_1, and dqm_eco1.release_1 with the release bars),
 with 50 cells added and none of the released
 ones moved, and it will be handed off as release 1.2 once one ``make
-signoff`` from a clean checkout has built and judged both.
+signoff`` from a clean checkout has built and judged both. That run, of
+commit 8d7c128, had not ended when these notes were last written (run
+record "release 1.2").

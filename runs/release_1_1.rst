@@ -111,7 +111,116 @@ try with ``-or_seed 11`` alone gave the release's 23,090 markers again.
 With the shuffle the passes went 23,105 and 4,507, against the release's
 23,090 and 4,109. The second build then stands for a rebuild that moves
 the layout a little from the detailed route on, as another machine can.
-It had not ended when this record was written.
+
+Its stages are compared with the release's in the following table. Skew
+is the flow's clock report at SS / FF, over the top's and the lanes'
+sinks.
+
+================================  ============================  ============================
+Stage                             Release 1.1                   Second build
+================================  ============================  ============================
+Detailed route, markers by pass   23,090, 4,109, 3,375, 229,    23,105, 4,507, 3,434, 197,
+                                  16, 12, 0                     0
+Skew, first extraction            84.2 / 74.5 ps                92.9 / 85.8 ps
+Skew, after the clock edits       48.1 / 48.6 ps                50.5 / 57.8 ps
+ECO stage, whole top route        23,863, 4,141, 3,243, 205,    23,283, 4,387, 3,137, 199,
+                                  9, 6, 6, 0                    2, 1, 1, 0
+Skew, after the ECO stage         50.6 / 45.4 ps                52.1 / 53.6 ps
+Last ECO stage, clock session     18 cells, route 480, 24, 14,  20 cells, route 558, 20, 7,
+                                  2, 2, 0                       0
+Skew, after the clock session     50.5 / 46.5 ps                50.6 / 53.7 ps
+Last ECO stage, functional round  63 cells added, 14 resized    114 cells added, 4 resized
+Last ECO stage, shift round       9 cells, hold -4.8 ps before  24 cells, hold -23.7 ps
+                                                                before
+Last ECO stage, final route       639, 54, 25, 4, 4, 0          573, 73, 58, 0
+================================  ============================  ============================
+
+The moved layout needed more repair in the last ECO stage, and the stage
+made it, with one exception. Its wide piece patch found a piece of the
+clock trunk (``clktrunk_east_out``, 64 x 256 nm on M6 at 337.3, 112.3 um)
+with wires of other nets within 72 nm on both sides, so none of its
+widened patches fit, and the stage stopped:
+
+::
+
+   wide_pieces: FAIL clktrunk_east_out on M6 at (337.324, 112.304)-(337.580, 112.368) um:
+     no side leaves room for a wider piece
+   wide_pieces: 1 pieces left unpatched
+
+The stage had written its database before the patch, and a later make
+would have taken it as done. Commit b9232b5 draws such a piece out along
+its direction to 672 nm, past the 641 nm at which the deck measures its
+ends as a width, and removes the stage's database when the stage fails.
+A build whose pieces can all be widened, as the release's, writes the
+same database as before. The second build's tree was moved to commit
+b9232b5, whose flow differs from 7d80958's in those two files only, and
+only its last ECO stage ran again, from the same inputs. Its router gave
+the same passes, and the patch then drew the trunk piece out to 672 nm
+and widened the other (``clktap_queue_branch_out``) as before.
+
+The second build's sign-off run dqm.second_1 (``-j 6``, on the lane
+report of signoff.dqm_lane) gave SIGNOFF PASS with 30 checks, and the
+own scripts ran on its extraction (``build/checks/second_1`` of the
+scratch folder). Flat timing, the parasitics comparison, the per-lane
+report (48 of 48 items), the Vt share, the floorplan check and the scan
+shift through all nine chains passed. The clock script failed on one
+select pin of the clock tree over Liberty's limit.
+
+::
+
+   FAIL  clock_tree_slew dqm SS         115.1 ps at clkbuf_tree_queue_17/A, 0 of 45143 clock
+     pins over 150; select and enable pins 355.2 ps at worst (u_lane3/u_clk_mux.u_mux/B2),
+     1 over 320
+
+The pin is the ``test_mode`` input of lane 3's clock mux, behind the
+lane's pin. Its net at the top (``net17235``, from ``load_slew17236``, a
+BUFx16f, to the BUFx24 ``wire17235`` and lane 3's ``test_mode``) was
+routed over 122.2 um against the release's 97.0 um. The release's worst
+such pin, 287.5 ps at SS, is in lane 3 too, at the clock gate
+``u_decode.u_rsp_gate.u_icg/SE`` (``scan_en`` or ``test_mode``).
+Sign-off reads the lane as its view, which gives its input pins no slew
+limit, and the flow's repair reads the net from the top's side only, so
+neither sees the slew inside the lane. Sign-off's worst slew at the top
+rose from 263.6 ps (``place14135/A``) to 292.9 ps, at ``wire17235/A`` on
+the same net, over the flow's repair target of 256 ps. The static test
+inputs into the lanes therefore need a slew budget at the lane pins that
+covers the lane's own wire, and the release 1.1 flow has none. This is
+open.
+
+The figures of both builds are given in the following table, sign-off's
+from signoff.dqm and dqm.second_1, the own scripts' from each run's
+extraction.
+
+=====================================  =====================  =====================
+Item                                   Release 1.1            Second build
+=====================================  =====================  =====================
+Verdict                                PASS, 30 checks        PASS, 30 checks
+Setup func SS and FF                   0.0 ps, 0.0 ps         0.0 ps, 0.0 ps
+Hold func SS and FF                    +8.1 ps, +10.1 ps      +8.1 ps, +9.7 ps
+Hold shift SS and FF                   +27.0 ps, +10.1 ps     +27.1 ps, +9.7 ps
+Flat register-to-register setup, SS    +27.1 ps               +26.5 ps
+Flat hold func SS and FF               +9.1 ps, +6.4 ps       +9.1 ps, +6.4 ps
+Flat hold shift SS and FF              +32.3 ps, +8.4 ps      +32.2 ps, +8.4 ps
+clk_port insertion SS and FF           415.4 ps, 282.6 ps     429.1 ps, 294.9 ps
+clk_port skew SS and FF                52.4 ps, 53.2 ps       59.3 ps, 60.8 ps
+Worst clock tree pin, SS               93.0 ps                115.1 ps
+Worst select or enable pin, SS         287.5 ps               355.2 ps (over 320)
+Worst signal slew at the top, SS       263.6 ps               292.9 ps
+Capture skew, 8 lanes                  10.3 to 11.0 ps        10.3 to 11.0 ps
+TX window SS, FF                       -28.4 to -18.8 ps,     -28.4 to -18.8 ps,
+                                       -18.7 to -13.1 ps      -18.7 to -13.1 ps
+Top cells and their area               40,624, 5,541.0 um2    40,680, 5,545.1 um2
+Wire, power, IR drop                   790,454 um,            790,055 um,
+                                       137.08 mW, 1.093%      137.09 mW, 1.092%
+SLVT share of the top                  17.9%                  17.8%
+Scan shift, 9 chains                   0 bits differ          0 bits differ
+=====================================  =====================  =====================
+
+So the margins of the specification (section 11.3) held for setup, hold,
+skew and signal slew at the top, where the moved layout used 6.9 and 7.6
+ps of the skew margin and 29 ps of the slew margin, and the clock tree
+pins stayed under 150 ps. They did not hold for the static test input
+into lane 3.
 
 3. Figures
 ==========
@@ -183,8 +292,9 @@ Lane    Capture SS  Capture FF  rx_fclk SS  rx_fclk FF  TX SS             TX FF
 5. Open
 =======
 
-* The second build of section 2, whose detailed route takes the nets in a
-  shuffled order so that the layout moves, had not ended when this record
-  was written.
+* The second build of section 2, whose layout moved, fails the clock
+  script on one select pin inside lane 3 (355.2 ps at SS against
+  Liberty's 320 ps), so the margin is not shown for the static test
+  inputs into the lanes.
 * Functional ECO 1's steps failed in this ``make signoff``. Its record
   gives the causes and the run of the fixed commit.

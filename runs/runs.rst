@@ -45,6 +45,8 @@ release 1.1         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0  
 release 1.1         dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,541
 ECO 1, first        dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,546
 ECO 1, second       dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,546
+release 1.1, 2nd    dqm       sign-off     0.0       0          +8.1 (SS)    0         0       5,545
+release 1.2         dqm_lane  sign-off     +15.6     0          +4.4 (FF)    0         0       3,060
 ==================  ========  ===========  ========  =========  ===========  ========  ======  =========
 
 The lane placement's WNS is the tx_credit window against tx_fclk. Its clk_port
@@ -105,6 +107,12 @@ routed top. The first failed sign-off (routing, lvs and parasitics on 23
 open nets, gatesim on a race of the patched bench, frozen on an unused
 exception and record for want of rows), although its router ended with no
 marker. The second gave SIGNOFF PASS.
+
+Release 1.1, 2nd is the second build of release 1.1's flow, whose
+detailed route takes the nets in a shuffled order so that the layout
+moves. Its sign-off passes, and the clock script fails on one select pin
+inside lane 3. Release 1.2's top had not been judged when this table was
+last written.
 
 The records are:
 
@@ -173,6 +181,12 @@ The records are:
   lockup 1, the second builds at NUM_CORES 4 and with a shuffled route,
   its sign-off runs with and without the release bars, and the per-lane
   report.
+* release 1.1, 2nd: "Run record: release 1.1", section 2, the second
+  build with its stages against the release's, the wide piece that could
+  not be widened, sign-off run dqm.second_1 and the own scripts.
+* release 1.2: "Run record: release 1.2", ``make signoff`` on a clean
+  clone of commit 8d7c128, which rebuilds release 1.1 and makes
+  functional ECO 1 on it.
 * ECO 1, first and ECO 1, second: "Run record: functional ECO 1", the
   ECO's netlist change on release 1.1's routed top, the open nets and the
   bench's race of the first run, and the second run with sign-off run

@@ -53,10 +53,18 @@ every clock report of the flow the same insertion and skew, and the
 layout picture is the same file. The own scripts give its figures to the
 digit. The thread count does not move the layout: a second build at
 NUM_CORES 4 was byte for byte the release's through global route. A
-second build whose detailed route takes the nets in a shuffled order, so
-that the layout moves, had not ended (run record "release 1.1", section
-2), so the margin against a layout that moves is shown only by the
-margins themselves so far.
+second build of the same flow, whose detailed route takes the nets in a
+shuffled order so that the layout moves (run record "release 1.1",
+section 2), is SIGNOFF PASS as well (dqm.second_1, 30 checks), with
+setup, hold, skew and slew inside their margins. One own script fails on
+it: the `test_mode` input of lane 3's clock mux reads 355.2 ps of slew
+at SS, over Liberty's 320 ps, behind a top net that was routed 25 um
+longer. Neither sign-off nor the flow sees that pin, since the lane's
+view gives its inputs no slew limit, so the margin is not shown for the
+static test inputs into the lanes, and this stays open. The second
+build's last ECO stage also stopped on a piece of the clock trunk that
+could not be widened, which commit b9232b5 fixed by drawing such a piece
+out. The release's layout does not reach that case.
 
 Functional ECO 1 (interface revision 2, run record "functional ECO 1")
 is made on release 1.1's routed top. Its first run, in release 1.1's
@@ -64,8 +72,11 @@ is made on release 1.1's routed top. Its first run, in release 1.1's
 bench. Both are fixed in commit 0e2b155, whose run on release 1.1's
 databases is SIGNOFF PASS (dqm_eco1.signoff_1, 30 checks), and also with
 the release bars (dqm_eco1.release_1), with every own script passing on
-its extraction. It is not released yet: release 1.2 waits for one `make
-signoff` from a clean clone that builds both.
+its extraction. It is not released yet. Release 1.2, one `make signoff
+NUM_CORES=8` of commit 8d7c128 from a clean clone that builds both, had
+not ended at this commit (run record "release 1.2"): its lane is SIGNOFF
+PASS with and without the release bars, and its top's flow repeated
+release 1.1 pass for pass.
 
 The ECO's figures beside the release's are given in the following table.
 
@@ -178,19 +189,27 @@ weaknesses are known:
 - The worst signal slew of release 1.1 is about 264 ps (263.6 ps in run top lockup 1, whose layout it repeats) at SS, over the
   flow's repair target of 256 ps (80% of Liberty's 320 ps) and under the
   limit. The flow's last repair reads it with both corners loaded on its
-  own extraction, and sign-off one corner at a time on its own.
+  own extraction, and sign-off one corner at a time on its own. On the
+  second build, whose layout moved, it is 292.9 ps (`wire17235/A`).
 - The thread count does not move the top's layout (run record "release
   1.1", section 2), so a second build at another thread count repeats the
   release and does not test the closure margins. The build that moves the
   layout on purpose (its detailed route taking the nets in a shuffled
-  order) had not ended, so no build so far has shown the margins against
-  a layout that moved.
+  order) passes sign-off, and fails the clock script at one pin inside
+  lane 3 (`u_lane3/u_clk_mux.u_mux/B2`, 355.2 ps at SS against 320 ps).
+  The top's `test_mode` nets into the lanes have no slew budget at the
+  lane pins that covers the lane's own wire (18.2 fF of pin load in the
+  lane's view), and the release reads 287.5 ps at such a pin.
+- The wide piece patch of the last ECO stage draws a piece out to 672 nm
+  where it cannot be widened (commit b9232b5). That patch ran only on the
+  second build, whose sign-off DRC read 175 of the die's 874 windows, so
+  the drawn-out piece may not have been seen by the deck.
 - One mutant of the top survives: lane 4's rx_fclk clock mux, which shows
   only in test mode with a tile clock running.
-- `make signoff` runs its steps side by side since commit c9cb9fc. That
-  runner was tried with every step replaced by a stub and one of them
-  failing, and has not yet made a full build; its time of about six hours
-  is an estimate.
+- `make signoff` runs its steps side by side since commit c9cb9fc. Its
+  first full run (release 1.2) had not ended at this commit; the top's
+  flow took 4 h 32 min beside the second build, against 3 h 51 min in
+  release 1.1.
 - Functional ECO 1 reroutes 118 nets against its goal of 120, so a route
   that touches a few more nets would miss the goal.
 
@@ -237,7 +256,8 @@ Every flow session runs at the thread count NUM_CORES, and a build is
 repeated with the same NUM_CORES. The top's databases at NUM_CORES 4 and 8
 were byte for byte equal through global route, and their detailed routes
 gave the same markers in the passes compared (run record "release 1.1",
-section 2). The top's flow
+section 2). The top's flow of release 1.2 repeated release 1.1's pass for
+pass (run record "release 1.2"). The top's flow
 walks objects by name or place, never by their database handles, whose
 order follows memory addresses. Release 1.0's tree stage did walk the
 clock gates by handle, and a rebuild of it on another machine came out
