@@ -34,6 +34,10 @@ top_final          12:24      4 h 32 min   pass
 vt_share           12:24      under 1 min  pass
 floorplan_top      12:24      under 1 min  pass
 scan_shift         12:32      8 min        pass
+eco_layout         13:13      49 min       pass
+vt_share_eco1      13:13      under 1 min  pass
+scan_shift_eco1    13:20      7 min        pass
+xprop_eco1         13:20      under 1 min  pass
 =================  =========  ===========  ==========================================
 
 The lane's run with the release bars (dqm_lane.release_1_2, ``-j 3``)
@@ -67,23 +71,37 @@ The released design's flow inputs of commit 8d7c128 are those of commit
 3. Functional ECO 1
 ===================
 
-The ECO's layout step started at 12:24 on the rebuilt top. Its router's
-first pass gave 164 markers, as the ECO's second run on release 1.1's
-databases did (run record "functional ECO 1", section 5).
+The ECO's layout step ran from 12:24 to 13:13 on the rebuilt top, and
+repeated the ECO's second run on release 1.1's databases (run record
+"functional ECO 1", section 5): 46 gates written by the script and four
+buffers of the repair, 50 cells in all with none resized, 109 nets
+routed in passes of 164, 17, 21 and 0 markers, and the open check
+passed:
+
+::
+
+   ECO functional 1 repaired: 50 cells added, 0 resized
+   check_opens.tcl: PASS every loaded net is extracted (59 unloaded drivers left out)
+
+Its sign-off (signoff_eco1, ``-j 4``) and the run with the release bars
+(dqm_eco1.release_1_2, ``-j 3``) started at 13:13.
 
 4. Not ended
 ============
 
 This record was written while the run went on, and its steps after the
 top's flow had not all ended. The machine's session ends every process,
-so the steps that remain are to be taken up in the same tree with
-``make signoff NUM_CORES=8 SIGNOFF_STEPS=...`` naming them, as for
-release 1.1.
+so the steps that remain are to be taken up in the same tree, each by
+its own target (``make signoff_step_NAME NUM_CORES=8``), since the
+runner of ``make signoff`` clears every step's status when it starts.
 
-* Running: signoff_top, eco_layout, and dqm.release_1_2 with the release
-  bars.
-* Not started: signoff_eco1, views, the released top's own scripts
-  (flat_timing, parasitics_top, handoff, clock_skew_top), the ECO's own
-  scripts, and dqm_eco1.release_1_2 with the release bars.
+* Running at 13:28: signoff_top, signoff_eco1, and the runs with the
+  release bars dqm.release_1_2 and dqm_eco1.release_1_2. signoff_top and
+  dqm.release_1_2 had passed 25 checks each, with none failed, and were
+  in their mutants and DRC checks.
+* Not started: views, the released top's own scripts (flat_timing,
+  parasitics_top, handoff, clock_skew_top) and the ECO's own scripts
+  that read its sign-off's extraction (flat_timing_eco1,
+  clock_skew_eco1, handoff_eco1).
 
 Release 1.2 is not released until every step has passed.
