@@ -60,8 +60,9 @@ scan_in           in    8      scan_clk     Scan chain inputs
 scan_out          out   8      scan_clk     Scan chain outputs
 ================  ====  =====  ===========  ==========================================
 
-In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
-ignored. ``scan_out`` carries no functional information.
+In functional operation ``test_mode`` and ``scan_en`` are 0, ``scan_in`` is
+ignored and ``scan_clk`` may run or stop. ``scan_out`` carries no functional
+information.
 
 3. Clocks and resets
 ====================
@@ -70,11 +71,12 @@ ignored. ``scan_out`` carries no functional information.
 ----------
 
 ``clk_port`` clocks all storage, the arbiter and the flit outputs. Each
-``rx_fclk`` clocks the capture flops and the FIFO write side of its lane, and
-has any phase to ``clk_port`` and to the other lanes. ``tx_fclk`` i is
-``clk_port`` inverted at the lane's pins, so ``tx_credit`` changes at its
-falling edge and is sampled by the tile at its rising edge. ``pclk`` clocks
-the APB side of the register block.
+``rx_fclk`` clocks the capture flops and the FIFO write side of its lane.
+``tx_fclk`` i is ``clk_port`` inverted at the lane's pins, so ``tx_credit``
+changes at its falling edge and is sampled by the tile at its rising edge.
+``pclk`` clocks the APB side of the register block. Each ``rx_fclk`` runs at
+900 MHz and ``pclk`` at 100 MHz within the tolerance of their sources, with
+any phase and drift against ``clk_port`` and each other.
 
 3.2 Resets
 ----------
@@ -98,8 +100,11 @@ No port accepts a transfer while the logic behind it is in reset. The first
 transfer after a reset is accepted as follows: a tile beat once the lane has
 returned credits after the initialize code, a flit transfer and a link credit
 once ``lnk_init`` has fallen, and an APB access in the first pclk cycle after
-the ``presetn`` release has passed its synchronizer (2 pclk cycles). What a
-reset does to traffic in progress is given in section 12.
+the ``presetn`` release has passed its synchronizer (2 pclk cycles). An access
+to a clk_port register whose setup phase ends while ``STATUS[0]`` reads 1 ends
+with ``pslverr`` = 1, so after ``port_rst_n`` such an access is accepted once
+``STATUS[0]`` reads 0. What a reset does to traffic in progress is given in
+section 12.
 
 4. Lane receive interface
 =========================
@@ -194,18 +199,27 @@ message credits follow as the top grants them.
 -------------------------
 
 The top keeps, for each lane and class, the number of message credits that
-are held by the lane and its tile or by messages in the block. A message's
-credit comes back to the top when the message leaves at the north pins. The
-top grants a lane a credit of a class while that number is below the class's
-cap (REQ 12, DATA 12, RSP 4) and an entry can be reserved. The first two credits
-of each class for each lane (and two data lines for each lane) come from a
-reserved share, the rest from a shared pool of 80 header entries and 112 data
-lines. The REQ and DATA caps add up to ``ORDER_ENTRIES``, so a lane never
-holds more REQ and DATA messages than its ordering tracker has entries. The
-order in which lanes receive pool credits is free, but a lane below its
-reserved share is granted within 8 cycles. Within a lane, pool credits go to
-REQ and DATA in turn, so that neither class holds more than half of the
-lane's pool credits while the other is below its cap.
+are held by the lane and its tile or by messages whose header slot has not
+yet been transferred. A message's credit comes back to the top when its slot
+is transferred at the north pins, and for a DATA message when its DHDR slot
+is transferred. The top grants a lane a credit of a class while that number
+is below the class's cap (REQ 12, DATA 12, RSP 4) and an entry can be
+reserved. The first two credits of each class for each lane (and two data
+lines for each lane) come from a reserved share, the rest from a shared pool
+of 80 header entries and 112 data lines. The REQ and DATA caps add up to
+``ORDER_ENTRIES``, so a lane never holds more REQ and DATA messages than its
+ordering tracker has entries.
+
+The order in which lanes receive pool credits is free. A lane below its
+reserved share of a class has each missing credit on ``tx_credit`` within 8
+clk_port cycles of the north transfer of the slot that returned it, and after
+a port reset its whole reserved share within 8 cycles after the initialize
+code. Within a lane, a class takes a pool credit only while its count is at
+most that of the other class, or the other class is below its reserved share
+or at its cap. Responses take a pool credit only in a cycle in which no REQ
+or DATA class takes one, so while a REQ or DATA class of any lane is below
+its cap and can take a pool credit, no RSP class is granted a credit beyond
+its reserved 2.
 
 6. North interface
 ==================
@@ -288,11 +302,10 @@ Header read port, arbiter             One message granted per cycle. Order among
                                       granted while its class has link credits.
 Beat credits of the two FIFOs         Independent. A request beat never waits for a response
                                       beat credit, nor the reverse.
-Message credits of one class, one     Granted while the lane's count is below the class's cap
-lane                                  (section 5.3). A lane below its reserved share is granted
-                                      within 8 cycles.
+Message credits of one class, one     Granted under the caps and reserved shares of section 5.3
+lane
 Message credits, different lanes      Order free
-Pool credits of REQ and DATA, one     Given in turn (section 5.3)
+Pool credits of REQ and DATA, one     Taken under the rule of section 5.3
 lane
 Link credits of one class             One grant per credit. Order among lanes free.
 Link credits of different classes     Independent counters. Of the link credits, a message
@@ -306,7 +319,8 @@ APB read of a clk_port register       The value is taken in one clk_port cycle b
                                       so a count that changes meanwhile may be read at any value
                                       that it held in that span.
 LANE_ERR i clear and an error of      The clear wins, and that error is not counted. An error
-lane i in the same clk_port cycle     in any later cycle is counted.
+lane i in the same clk_port cycle     in any later cycle is counted. The cycle of an error is
+                                      given in section 8.
 FLITS clear and a flit transferred    As given in section 9.1 (revision 2 only)
 in the same clk_port cycle
 port_rst_n or presetn against         As given in section 12
@@ -337,6 +351,12 @@ on. A dropped DATA message leaves nothing behind: its ordering tag is
 released and any message that it blocked is released. After a port reset the lane drops
 DATA beats until the first header, counting them as orphans.
 
+The lane counts an error, and starts to return the credits of a dropped
+message, in the clk_port cycle in which it pops the beat that shows the error
+from the request FIFO. While that FIFO is backed up this can be many cycles
+after the beat's capture, so an error sent before a ``LANE_ERR`` clear can be
+counted after it.
+
 9. Registers
 ============
 
@@ -345,9 +365,13 @@ ignored. The slave starts an access in its setup phase on ``psel`` and does
 not read ``penable``. Registers marked pclk answer with no wait state. Registers marked
 clk_port are reached through a handshake into clk_port, with at most 8 wait
 states, and an access to them while the clk_port logic is in reset ends with
-``pslverr`` = 1, with no effect. An access to an unmapped address ends with
-``pslverr`` = 1. Writes to read-only registers are ignored. The map of the
-released design, revision 1 of the interface, is given in the following table.
+``pslverr`` = 1, with no effect. An access to a clk_port register that follows
+another one with no idle pclk cycle between them takes one more wait state,
+while the handshake of the earlier access ends. An access to an unmapped
+address ends with ``pslverr`` = 1. Writes to read-only registers are ignored
+and end with ``pslverr`` = 0. Bits that the tables do not list read as 0. The
+map of the released design, revision 1 of the interface, is given in the
+following table.
 
 =========  ============  ======  ============  =========  ===========================================
 Address    Name          Access  Reset         Domain     Fields
@@ -366,6 +390,8 @@ Address    Name          Access  Reset         Domain     Fields
 =========  ============  ======  ============  =========  ===========================================
 
 ``STATUS[0]`` is synchronized into pclk and may lag the reset by 3 pclk cycles.
+``presetn`` does not set ``STATUS[0]``, which always follows the reset state of
+the clk_port logic.
 ``FREE`` counts the shared pool only. It reads its reset value until the
 first pool credit is granted, which follows a port reset within a few cycles.
 
@@ -395,9 +421,12 @@ a flit transferred in any later cycle is.
 The first read after a clear returns the number of flits transferred after
 the clear's cycle and before the cycle in which the read takes its value. It
 is 0 when no flit was transferred in between, and never includes a flit from
-before the clear. A read and a clear are performed at the same point of the
-handshake, so with a flit transferred in every cycle, a read whose setup phase
-ends n clk_port cycles after that of the clear returns n - 1.
+before the clear. A read and a clear are performed at the same point of
+their handshakes, and one that follows another access with no idle pclk cycle
+is performed one pclk cycle later (section 9). Take a flit transferred in
+every cycle, and a clear and a read that each follow an idle pclk cycle. The
+read then returns n - 1, where n is the number of clk_port rising edges
+between the pclk edges that end the two setup phases.
 
 10. Lane partition ports
 ========================

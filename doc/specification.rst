@@ -82,9 +82,11 @@ links each message into the queue of its lane and class. The arbiter grants
 one queue head per cycle, under link credits, ordering and slot room, and the
 flit packer places the granted message in the next free slots. A DHDR is
 followed at once by its four data slots, which may run into the next flit.
-When a message leaves at the north pins its entries are freed, its message
-credit comes back to the top's count for its lane and class, and a REQ or
-DATA message returns its tag to its lane as a retire.
+A REQ or DATA message returns its tag to its lane as a retire at its grant.
+A REQ or RSP frees its header entry when the packer reads the header, and a
+DATA message frees its entry and line when the packer reads the line. A
+message's credit comes back to the top's count for its lane and class when
+its header slot (for DATA the DHDR slot) is transferred at the north pins.
 
 A response has its own FIFO, lane channel and queue, and is served first at
 every port that it shares with requests. A tile may also send responses
@@ -127,18 +129,25 @@ messages.
 -------------------
 
 A message credit stands for store space that the top has reserved for the
-lane, and it is held from its grant until the message leaves at the north
-pins. The grant rules are given in the interface specification, section 5.3.
-The caps are derived as follows.
+lane, and it is held from its grant until the message's header slot is
+transferred at the north pins, which for a DATA message is its DHDR slot. The
+DATA credit can come back before the data slots, because the message's entry
+and line were freed when the packer read the line, and the data slots not yet
+transferred wait in the packer's line register. The grant rules are given in the interface
+specification, section 5.3. The caps are derived as follows.
 
 * The REQ and DATA caps are ``ORDER_ENTRIES``/2 each (12 at the setting of
   24), so their sum is ``ORDER_ENTRIES``. A REQ or DATA message holds a tag
-  from its decode until its retire, and its credit from its grant until it
-  leaves. A new credit must pass the tile's turnaround and the lane's
-  pipeline before its header is decoded, which takes much longer than the
-  retire's path back to the lane. The tracker is therefore never full when a
+  from its decode until its retire, and its credit from its grant until its
+  header slot is transferred. A new credit must pass the tile's turnaround
+  and the lane's pipeline before its header is decoded, which takes much
+  longer than the retire's path back to the lane. The tracker is therefore never full when a
   header arrives.
 * The RSP cap of 4 matches the response FIFO. Responses need no tag.
+  Responses take pool credits last (the interface specification, section
+  5.3), so under request load each lane's RSP class holds only its reserved
+  2 credits. The reserved share keeps every response moving within the
+  response bound of 20 cycles.
 
 Each lane has a reserved share of 2 entries per class, which is 2 x 3 x 8 = 48
 of the 128 header entries, and 2 data lines, which is 16 of the 128 lines. The
@@ -377,8 +386,8 @@ already counts the credit that a grant spends. The counter register itself is
 written at the edge after the grant, so that its adder for returned credits
 stays out of the loop, and ``LINK_CREDIT`` shows the counter after that edge.
 The retire of a REQ or DATA message is sent to its lane at the grant, and the
-message's credit returns to the lane's count when its last slot is
-transferred at the north pins. The write grant
+message's credit returns to the lane's count when its header slot (for DATA
+the DHDR slot) is transferred at the north pins. The write grant
 is registered before the merge is selected because the select and the data
 together would cross the strip twice in one cycle. The queue manager keeps the
 grant register for its arbitration and the lanes' ready signals, and every
@@ -548,13 +557,13 @@ with a minimum delay of 0, which is stricter than the top's output budget.
 
 The lane drops malformed messages and returns their credits to the tile as
 given in the interface specification, section 8. The top counts a DATA
-message credit as held by the lane and its tile until the message leaves at
-the north pins. A short DATA message that the lane drops never reaches the
-top, so the lane gives its DATA message credit straight back to the tile and
-the top's count stays correct. Without this, every dropped message would leak
-one credit and the lane would stop after as many errors as its DATA cap. A
-beat of an unknown kind carries no message credit, so only its beat credit is
-returned. The counts of the three error kinds are held in the lane and read
+message credit as held by the lane and its tile until the message's DHDR
+slot is transferred at the north pins. A short DATA message that the lane
+drops never reaches the top, so the lane gives its DATA message credit
+straight back to the tile and the top's count stays correct. Without this,
+every dropped message would leak one credit and the lane would stop after as
+many errors as its DATA cap. A beat of an unknown kind carries no message
+credit, so only its beat credit is returned. The counts of the three error kinds are held in the lane and read
 through the LANE_ERR registers.
 
 9. Floorplan
