@@ -422,11 +422,12 @@ The first read after a clear returns the number of flits transferred after
 the clear's cycle and before the cycle in which the read takes its value. It
 is 0 when no flit was transferred in between, and never includes a flit from
 before the clear. A read and a clear are performed at the same point of
-their handshakes, and one that follows another access with no idle pclk cycle
-is performed one pclk cycle later (section 9). Take a flit transferred in
-every cycle, and a clear and a read that each follow an idle pclk cycle. The
-read then returns n - 1, where n is the number of clk_port rising edges
-between the pclk edges that end the two setup phases.
+their handshakes, and one that follows another clk_port access with no idle
+pclk cycle is performed one pclk cycle later (section 9). Take a flit
+transferred in every cycle, and a clear and a read neither of which directly
+follows a clk_port access. The read then returns n - 1, where n is the number
+of clk_port rising edges between the pclk edges that end the two setup
+phases.
 
 10. Lane partition ports
 ========================

@@ -169,9 +169,9 @@ reserved share until DATA messages leave.
 2.3 DATA message-credit loop
 ----------------------------
 
-The loop of one DATA message credit, from the cycle in which the message
-leaves to the cycle in which the next message on the same credit leaves, is
-estimated in the following table for an uncontended lane.
+The loop of one DATA message credit, from the transfer of the DHDR slot that
+returns the credit to the transfer of the next DHDR sent on the same credit,
+is estimated in the following table for an uncontended lane.
 
 =========================================================  ===========
 Step                                                       Cycles
@@ -180,12 +180,12 @@ Credit counted at the top, grant registered to the lane    3
 Credit transmitter, launch on tx_credit, tile sampling     3
 Tile turnaround                                            6
 DHDR and eight data beats at the lane pins                 9
-Last data beat to the last data slot at the north pins     12
-Total                                                      about 33
+Last data beat to the DHDR slot at the north pins          11
+Total                                                      about 32
 =========================================================  ===========
 
 At its full beat rate a lane sends one DATA message every 9 cycles, so about
-33 / 9, or 4, messages per lane are in flight. The cap of 12 is three times
+32 / 9, or 4, messages per lane are in flight. The cap of 12 is three times
 that, and the smallest cap of 4 (``ORDER_ENTRIES`` = 8) would just cover it.
 The surplus lets the top hold a backlog of each lane's messages while the
 north side is the bottleneck, which is what keeps the flits full.

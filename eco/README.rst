@@ -88,8 +88,8 @@ Case                         Check
 ===========================  ==========================================================
 Idle clear                   FLITS reads 0 after a write of 0
 Clear meeting a flit         A flit is taken in every cycle of the clear's access, and
-                             the read that follows returns n - 1 for setup phases n
-                             clk_port cycles apart
+                             the read that follows it after an idle pclk cycle returns
+                             n - 1 for setup phases n clk_port cycles apart
 Clear in mid-traffic         The link layer takes no flit during the clear and for two
                              cycles after it, and FLITS read once idle equals the
                              flits that it took afterwards
